@@ -55,3 +55,9 @@ output_ns = [0.0, 3.5]
 [[goal]]
 figure = "bench_echoes_per_kcycle"
 min    = 1000
+
+# Outline at RTL freeze: 1.4 to 1 at 62% starting utilization
+# (core 2635.68 x 1882.44 um, die 2655.84 x 1905.12 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 5060000
