@@ -124,7 +124,7 @@ module mpia_scorer #(
   // ===================================================================
 
   logic [NEIGHBORS-1:0] neighbor_empty;
-  logic [5:0]           neighbor_distance [ZONES][NEIGHBORS];
+  logic [ZONES-1:0][NEIGHBORS-1:0][5:0] neighbor_distance;
 
   always_comb begin
     for (int w = 0; w < NEIGHBORS; w++) begin
@@ -147,7 +147,7 @@ module mpia_scorer #(
   logic [7:0]             sc1_config_value;
   logic [ZONES-1:0][19:0] sc1_hypothesis;
   logic [ZONES-1:0]       sc1_hypothesis_valid;
-  logic [5:0]             sc1_neighbor_distance [ZONES][NEIGHBORS];
+  logic [ZONES-1:0][NEIGHBORS-1:0][5:0] sc1_neighbor_distance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
