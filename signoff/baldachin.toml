@@ -6,10 +6,15 @@ include = ["signoff/baldachin.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 
+# Results folders; -D flow=NAME or -D synth=NAME judges other ones.
+[vars]
+flow  = "flow"
+synth = "synth"
+
 [files]
-synth = "build/baldachin/synth/baldachin.v"
-def   = "build/baldachin/flow/final.def"
-gds   = "build/baldachin/flow/final.gds"
+synth = "build/baldachin/$synth/baldachin.v"
+def   = "build/baldachin/$flow/final.def"
+gds   = "build/baldachin/$flow/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -146,16 +151,6 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are swapped in and stitched by location after placement, and scan_out is tied low in the RTL"
-
-# The scorer's neighbor distances are a two-dimensional unpacked array
-# of 6-bit words. Synthesis names each flop of it by both indices and
-# the bit, and the RTL reader of the register comparison names them
-# otherwise, so that 640 next states failed to pair in run r05 though no
-# register moved. The equivalence checker proves the final netlist equal
-# to the RTL with these registers included (make equivalence).
-[[retimed]]
-registers = ["u_scorer.sc1_neighbor_distance*"]
-reason    = "names of a two-dimensional unpacked array differ between synthesis and the RTL reader; the registers are unmoved and the equivalence checker's proof of the final netlist covers them"
 
 # ----------------------------------------------------------------------
 # Structure
