@@ -11,8 +11,10 @@ HANDOFF_CORNERS      ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES        ?= func shift
 HANDOFF_SDC          ?=
 HANDOFF_EXTRACT_ARGS ?=
+HANDOFF_SIGNOFF      ?= build/signoff/$(HANDOFF_BLOCK)/report.json
 LAYPNR               ?= laypnr
 OPENROAD             ?= openroad
+TCLSH                ?= tclsh
 
 HANDOFF_SETUP = flow/$(HANDOFF_BLOCK)/setup.tcl
 HANDOFF_SLOW  = $(word 1,$(HANDOFF_CORNERS))
@@ -21,7 +23,8 @@ HANDOFF_STEM  = $(HANDOFF_OUT)/$(HANDOFF_BLOCK)
 HANDOFF_ENV   = FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(HANDOFF_BLOCK) HANDOFF_OUT=$(HANDOFF_OUT) \
                 HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=$(HANDOFF_THREADS) \
                 HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
-                HANDOFF_EXTRACT_ARGS="$(HANDOFF_EXTRACT_ARGS)" $(if $(HANDOFF_SDC),FLOW_SDC=$(HANDOFF_SDC))
+                HANDOFF_EXTRACT_ARGS="$(HANDOFF_EXTRACT_ARGS)" HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+                $(if $(HANDOFF_SDC),FLOW_SDC=$(HANDOFF_SDC))
 
 HANDOFF_VIEWS = $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).lib $(HANDOFF_STEM)_$(corner).spef) \
@@ -34,7 +37,7 @@ define handoff_session
 	    -log $(HANDOFF_OUT)/logs/$(3).log flow/stages/$(2).tcl
 endef
 
-.PHONY: handoff handoff_views handoff_clean
+.PHONY: handoff handoff_views handoff_clean handoff_compare
 
 handoff:       $(HANDOFF_OUT)/readback.rpt $(HANDOFF_STEM).gds
 handoff_views: $(HANDOFF_VIEWS)
@@ -56,25 +59,55 @@ $(HANDOFF_STEM)_%.sdc: $(HANDOFF_STEM)_$(HANDOFF_SLOW).spef flow/stages/handoff_
         $(HANDOFF_SETUP) $(HANDOFF_FILES)
 	$(call handoff_session,$(LAYPNR),handoff_mode,mode_$*,HANDOFF_MODE=$* HANDOFF_SPEF=$<)
 
-$(HANDOFF_STEM).gds: $(HANDOFF_GDS)
+# A GDS older than the database was streamed from an earlier layout.
+$(HANDOFF_STEM).gds: $(HANDOFF_GDS) $(HANDOFF_DB)
+	@if [ $(HANDOFF_DB) -nt $< ]; then echo "handoff: $< is older than $(HANDOFF_DB)"; exit 1; fi
 	cp $< $@
 
 # ----------------------------------------------------------------------
 # Read-back
 # ----------------------------------------------------------------------
 
-# Fresh sessions of another tool read every view. Their warnings fail
-# the step too, because a name that a file holds and the netlist lacks
+# Fresh sessions of another tool read every view and time the block
+# from them, one mode and corner to a session as sign-off does, because
+# two scenes in one session gave other slacks than one. Warnings fail a
+# session too, because a name that a file holds and the netlist lacks
 # is only warned about.
-$(HANDOFF_OUT)/readback.rpt: $(HANDOFF_VIEWS) flow/stages/handoff_read_views.tcl \
+HANDOFF_READS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+# $(call handoff_read,SCRIPT,LOG,VARIABLES)
+define handoff_read
+	$(call handoff_session,$(OPENROAD),$(1),$(2),$(3))
+	@if grep -E '^\[(WARNING|ERROR) (STA|ODB|ORD)-' $(HANDOFF_OUT)/logs/$(2).log; then \
+	    echo "handoff: $(2) gave the warnings above"; exit 1; fi
+endef
+
+# A sign-off report that is missing stops the read-back before it starts.
+$(HANDOFF_SIGNOFF):
+	@echo "handoff: no sign-off report at $@ (name one with HANDOFF_SIGNOFF)"; exit 1
+
+$(HANDOFF_OUT)/logs/read_views.rpt: $(HANDOFF_VIEWS) flow/stages/handoff_read_views.tcl | $(HANDOFF_SIGNOFF)
+	$(call handoff_read,handoff_read_views,read_views)
+
+define handoff_timing_rule
+$(HANDOFF_OUT)/logs/read_timing_$(1)_$(2).rpt: $(HANDOFF_OUT)/logs/read_views.rpt \
         flow/stages/handoff_read_timing.tcl
+	$$(call handoff_read,handoff_read_timing,read_timing_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_timing_rule,$(mode),$(corner)))))
+
+# The comparison runs every time, because the report named in
+# HANDOFF_SIGNOFF may change without being newer.
+$(HANDOFF_OUT)/readback.rpt: $(HANDOFF_SIGNOFF) $(HANDOFF_OUT)/logs/read_views.rpt \
+        $(foreach read,$(HANDOFF_READS),$(HANDOFF_OUT)/logs/read_timing_$(read).rpt) \
+        flow/stages/handoff_compare.tcl handoff_compare
 	rm -f $@
-	$(call handoff_session,$(OPENROAD),handoff_read_views,read_views)
-	$(call handoff_session,$(OPENROAD),handoff_read_timing,read_timing)
-	@if grep -E '^\[(WARNING|ERROR) (STA|ODB|ORD)-' $(HANDOFF_OUT)/logs/read_views.log \
-	        $(HANDOFF_OUT)/logs/read_timing.log; then \
-	    echo "handoff: the views read back with the warnings above"; exit 1; fi
-	cat $(HANDOFF_OUT)/logs/read_views.rpt $(HANDOFF_OUT)/logs/read_timing.rpt > $@
+	$(HANDOFF_ENV) $(TCLSH) flow/stages/handoff_compare.tcl
+	cat $(filter %.rpt,$^) $(HANDOFF_OUT)/logs/compare.rpt > $@.new
+	mv $@.new $@
+
+handoff_compare:
 
 handoff_clean:
 	rm -rf $(HANDOFF_OUT)
