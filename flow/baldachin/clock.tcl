@@ -400,6 +400,88 @@ clock_tree_synthesis -clk_nets [lmap net $leaf_roots {$net getName}] -buf_list $
     -sink_clustering_size $cts(cluster_size) -max_skew $cts(leaf_skew) -apply_ndr none
 
 # ----------------------------------------------------------------------
+# Leaf buffers split at the pin channels
+# ----------------------------------------------------------------------
+
+# The tree builder clusters sinks across a two-port macro, so that one
+# leaf buffer can clock registers in two pin channels. Such a buffer
+# serves no one wrapper and is legalized outside both channels, and its
+# wire crosses the macro (up to 168 ps of clock slew at the typical
+# corner). The sinks of each channel get a leaf buffer of their own: a
+# copy of the buffer on its input net, or, where that net is full, a
+# buffer behind it.
+proc channel_of {inst} {
+    global floorplan
+    foreach wrapper $floorplan(column_order) {
+        if {[string match "$wrapper.*" [$inst getName]]} {
+            return $wrapper
+        }
+    }
+    return ""
+}
+
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || [$driver getInst] in $trunk_insts || ![string match clkbuf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set groups {}
+    foreach load [loads_of $net] {
+        dict lappend groups [channel_of [$load getInst]] $load
+    }
+    if {[dict size $groups] < 2} {
+        continue
+    }
+    set largest ""
+    dict for {key loads} $groups {
+        if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} {
+            set largest $key
+        }
+    }
+    set leaf [$driver getInst]
+    set parent [[$leaf findITerm A] getNet]
+    dict for {key loads} $groups {
+        set xs {}
+        set ys {}
+        foreach load $loads {
+            lassign [pin_location $load] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        if {$key eq $largest} {
+            $leaf setLocation [to_dbu [snap_down $x $site_width [to_um [$core xMin]]]] \
+                              [to_dbu [snap_down $y $row_height [to_um [$core yMin]]]]
+            continue
+        }
+        set name "[$leaf getName]_split_$split"
+        if {[llength [loads_of $parent]] < $cts(max_fanout)} {
+            set copy [clock_cell $name [[$leaf getMaster] getName] $x $y]
+            [$copy findITerm A] connect $parent
+            set output [odb::dbNet_create $block ${name}_net]
+            $output setSigType CLOCK
+            [$copy findITerm X] connect $output
+            foreach load $loads {
+                $load disconnect
+                $load connect $output
+            }
+        } else {
+            insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins [lmap load $loads {pin_name $load}]] \
+                -buffer_name $name -net_name ${name}_net -location [list $x $y]
+        }
+        puts [format "clock: %-40s %d sinks of %s moved to %s" [$leaf getName] [llength $loads] \
+                  [expr {$key eq "" ? "the core" : $key}] $name]
+        incr split
+    }
+}
+puts "clock: $split leaf buffers added at the pin channels"
+
+# ----------------------------------------------------------------------
 # SRAM clock advance
 # ----------------------------------------------------------------------
 
@@ -429,7 +511,21 @@ dict for {macro clock_pins} $macro_clock_pins {
             }
             set parent [[[$driver getInst] findITerm A] getNet]
             set added [expr {[llength [loads_of [$iterm getNet]]] > 1}]
-            if {[llength [loads_of $parent]] + $added > $cts(max_fanout)} {
+
+            # A full net passes the pin on to the next net up with room,
+            # and the trim below takes back what that gives beyond need.
+            # Held at a full net, two banks missed their read paths by
+            # up to 19 ps in a trial.
+            while {[llength [loads_of $parent]] + $added > $cts(max_fanout)} {
+                set upper [driver_of $parent]
+                if {$upper eq "" || [$upper getInst] in $trunk_insts} {
+                    set parent ""
+                    break
+                }
+                set parent [[[$upper getInst] findITerm A] getNet]
+                set added 1
+            }
+            if {$parent eq ""} {
                 continue
             }
             $iterm disconnect

@@ -87,5 +87,23 @@ if {[llength $left] > 0} {
 }
 puts "eco: $index hold ends given a delay cell of their own"
 
+# ----------------------------------------------------------------------
+# Trunk width
+# ----------------------------------------------------------------------
+
+# A widened piece can come too near a supply via stack, where the router
+# had tapered it. The router then mends the spacing, by moving the piece
+# or tapering it again, and the pieces are widened once more.
+for {set round 1} {$round <= $eco(trunk_rounds)} {incr round} {
+    set widened [flow_untaper_trunks [split $route(trunk_layers) -]]
+    detailed_route -check_only -output_drc $flow(results)/reports/11_drc.rpt
+    set violations [detailed_route_num_drvs]
+    puts "eco: trunk round $round, $widened tapered pieces widened to the rule, $violations router violations"
+    if {$violations == 0} {
+        break
+    }
+    detailed_route {*}$route_args -first_nets [lmap net [flow_trunk_nets] {$net getName}]
+}
+
 check_antennas -report_file $flow(results)/reports/11_antennas.rpt
 flow_report_scenes $report "Slack after the changes"

@@ -43,9 +43,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-set core_target [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_height [snap_up [expr {sqrt($core_target / $floorplan(aspect_ratio))}] $row_height]
-set core_width  [snap_up [expr {$core_height * $floorplan(aspect_ratio)}] $site_width]
+# The outline was frozen with the RTL. Later netlists keep it, and the
+# starting utilization below shows how far they moved from the target.
+if {[info exists floorplan(core_size)]} {
+    lassign $floorplan(core_size) core_width core_height
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+    set core_height [snap_up [expr {sqrt($core_target / $floorplan(aspect_ratio))}] $row_height]
+    set core_width  [snap_up [expr {$core_height * $floorplan(aspect_ratio)}] $site_width]
+}
 
 set core_x0 $floorplan(margin_x)
 set core_y0 $floorplan(margin_y)

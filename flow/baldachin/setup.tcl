@@ -43,6 +43,7 @@ set flow(ground_net)             VSS
 # mouth overflowed a trial global route by 130 tracks, at 88 um by 1.
 set floorplan(utilization)       0.62
 set floorplan(aspect_ratio)      1.4
+set floorplan(core_size)         {2635.68 1882.44}
 set floorplan(margin_x)          10.08
 set floorplan(margin_y)          11.34
 set floorplan(x_pitch)           0.48
@@ -157,10 +158,10 @@ set cts(max_fanout)              8
 set cts(leaf_skew)               0.1
 set cts(advance_levels)          3
 set cts(advance_margin)          0.05
-set cts(trim_cells)              {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set cts(trim_cells)              {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set cts(delay_driver)            sg13g2_buf_8
 set cts(delay_cells)             {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-set cts(balance_spread)          0.4
+set cts(balance_spread)          0.35
 set cts(balance_tolerance)       0.03
 
 # ----------------------------------------------------------------------
@@ -185,7 +186,7 @@ set route(hold_margin)           0.03
 set route(macro_hold_margin)     0.07
 set route(diode_cell)            sg13g2_antennanp
 set route(antenna_margin)        30
-set route(balance_spread)        0.4
+set route(balance_spread)        0.35
 set route(balance_tolerance)     0.03
 set route(end_iteration)         64
 set route(time_limit)            7200
@@ -200,9 +201,10 @@ set eco(setup_margin)            0.0
 set eco(hold_margin)             0.02
 set eco(macro_hold_margin)       0.07
 set eco(hold_cell)               sg13g2_dlygate4sd1_1
-set eco(balance_spread)          0.4
+set eco(balance_spread)          0.35
 set eco(balance_tolerance)       0.03
 set eco(time_limit)              3600
+set eco(trunk_rounds)            3
 
 # ----------------------------------------------------------------------
 # Final database

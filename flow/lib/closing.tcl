@@ -43,6 +43,22 @@ proc flow_read_all_constraints {} {
     }
 }
 
+# Design repair with the test ports free. Case analysis makes them
+# constants, whose nets the repair would leave without buffer trees
+# (scan_en reached 1.15 ns of slew behind placement's inverters); the
+# constraints are read again afterwards.
+proc flow_repair_design {} {
+    global place corners
+    foreach {scene mode role kit_corner} $corners(scenes) {
+        set_scene $scene
+        unset_case_analysis [get_ports $place(free_ports)]
+    }
+    set_scene [lindex $corners(scenes) 0]
+    repair_design
+    flow_read_all_constraints
+    set_scene [lindex $corners(scenes) 0]
+}
+
 # Worst setup and hold slack and their totals in each scene, and the
 # worst paths, in the log and the stage's report.
 proc flow_report_scenes {report title {count 5}} {
@@ -352,4 +368,99 @@ proc flow_clock_source {inst} {
         set net $next
     }
     return ""
+}
+
+# Trunk wire pieces that the router tapered to the default width are
+# given the trunk rule's width again. The router tapers a trunk net where
+# it changes track or nears a trunk cell's pin (four pieces of 0.2 um in
+# run r07, two of 10 um on Metal5 in a later trial), which the trunk rule
+# does not allow. Each trunk net's wire is
+# decoded and written anew with the rule on every tapered path of two
+# points or more on the given layers; pin access, a point with a patch,
+# keeps the default width. Returns the number of paths widened.
+proc flow_untaper_trunks {layers} {
+    set widened 0
+    foreach net [flow_trunk_nets] {
+        set ndr [$net getNonDefaultRule]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set ops {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $::odb::dbWireDecoder_END_DECODE} { break }
+            switch $op {
+                0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+                1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+                2 { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+                3 { lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+                4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+                5 { lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+                6 { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] }
+                7 { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+                8 { lappend ops [list rect {*}[$decoder getRect]] }
+                9 { lappend ops [list iterm [$decoder getITerm]] }
+                10 { lappend ops [list bterm [$decoder getBTerm]] }
+                11 { lappend ops [list rule [$decoder getRule]] }
+                default { error "flow_untaper_trunks: opcode $op on [$net getName]" }
+            }
+        }
+        set count [llength $ops]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        set ids {}
+        for {set i 0} {$i < $count} {incr i} {
+            set entry [lindex $ops $i]
+            set kind [lindex $entry 0]
+            if {$kind in {path junction short vwire}} {
+                set rule ""
+                if {$i + 1 < $count && [lindex $ops [expr {$i + 1}] 0] eq "rule"} {
+                    set rule [lindex $ops [expr {$i + 1}] 1]
+                }
+                set layer [lindex $entry end-1]
+                set points 0
+                for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                    set next [lindex [lindex $ops $j] 0]
+                    if {$next in {path junction short vwire}} { break }
+                    if {$next in {point point_ext}} { incr points }
+                }
+                if {$rule eq "" && $points >= 2 && [$layer getName] in $layers} {
+                    set rule [$ndr getLayerRule $layer]
+                    incr widened
+                }
+            }
+            switch $kind {
+                path {
+                    lassign $entry - layer type
+                    if {$rule eq ""} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $rule }
+                }
+                junction {
+                    lassign $entry - old layer type
+                    set jct [dict get $ids $old]
+                    if {$rule eq ""} { $encoder newPath $jct $type } else { $encoder newPath $jct $type $rule }
+                }
+                short {
+                    lassign $entry - old layer type
+                    set jct [dict get $ids $old]
+                    if {$rule eq ""} { $encoder newPathShort $jct $layer $type } else { $encoder newPathShort $jct $layer $type $rule }
+                }
+                vwire {
+                    lassign $entry - old layer type
+                    set jct [dict get $ids $old]
+                    if {$rule eq ""} { $encoder newPathVirtualWire $jct $layer $type } else { $encoder newPathVirtualWire $jct $layer $type $rule }
+                }
+                point { lassign $entry - old x y; dict set ids $old [$encoder addPoint $x $y] }
+                point_ext { lassign $entry - old x y ext; dict set ids $old [$encoder addPoint $x $y $ext] }
+                via { lassign $entry - old via; dict set ids $old [$encoder addVia $via] }
+                tech_via { lassign $entry - old via; dict set ids $old [$encoder addTechVia $via] }
+                rect { lassign $entry - a b c d; $encoder addRect $a $b $c $d }
+                iterm { $encoder addITerm [lindex $entry 1] }
+                bterm { $encoder addBTerm [lindex $entry 1] }
+                rule { }
+            }
+        }
+        $encoder end
+    }
+    return $widened
 }

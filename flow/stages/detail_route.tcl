@@ -19,9 +19,12 @@ file delete $report
 # Routes
 # ----------------------------------------------------------------------
 
+# The trunks go first. Routed among the other nets, a trunk could change
+# track on Metal5 through a piece of default width.
 lassign [split $flow(signal_layers) -] bottom top
 detailed_route -output_drc $flow(results)/reports/10_drc.rpt \
     -bottom_routing_layer $bottom -top_routing_layer $top \
+    -first_nets [lmap net [flow_trunk_nets] {$net getName}] \
     -droute_end_iter $route(end_iteration) -droute_time_limit $route(time_limit) \
     -or_seed $route(seed) -verbose 1
 set violations [detailed_route_num_drvs]

@@ -42,7 +42,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design
+flow_repair_design
 repair_timing -setup -setup_margin $route(setup_margin)
 flow_hold_repair $route(hold_margin) $route(macro_hold_margin)
 flow_clear_regions

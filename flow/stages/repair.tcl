@@ -18,7 +18,7 @@ flow_report_scenes $report "Slack over the clock trees"
 # ----------------------------------------------------------------------
 
 for {set round 1} {$round <= $repair(rounds)} {incr round} {
-    repair_design
+    flow_repair_design
     repair_timing -setup -setup_margin $repair(setup_margin)
     flow_hold_repair $repair(hold_margin) $repair(macro_hold_margin)
 
