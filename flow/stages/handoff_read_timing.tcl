@@ -1,20 +1,34 @@
 # ======================================================================
-# handoff_read_timing.tcl : netlist, parasitics and constraints read back
+# handoff_read_timing.tcl : one mode and corner timed from the views
 # ======================================================================
 
-set block $::env(FLOW_BLOCK)
-set out   $::env(HANDOFF_OUT)
+set block  $::env(FLOW_BLOCK)
+set out    $::env(HANDOFF_OUT)
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 source $::env(FLOW_ROOT)/flow/$block/setup.tcl
 
-set report [open $out/logs/read_timing.rpt w]
+# The report is renamed into place at the end, so a session that stops
+# leaves no target behind.
+set report_file $out/logs/read_timing_${mode}_$corner.rpt
+set report [open $report_file.new w]
 proc note {text} {
     puts $::report $text
     puts "handoff: $text"
 }
 
 # ----------------------------------------------------------------------
-# Netlist
+# Libraries of this corner alone
 # ----------------------------------------------------------------------
+
+# The SRAMs have no fast view at -40 C and take the one at -55 C.
+set slow_corner slow_1p08V_125C
+set sram_corners {slow_1p08V_125C slow_1p08V_125C
+                  typ_1p20V_25C   typ_1p20V_25C
+                  fast_1p32V_m40C fast_1p32V_m55C}
+if {![dict exists $sram_corners $corner]} {
+    error "handoff: no views are read at $corner"
+}
 
 read_lef $flow(tech_lef)
 read_lef $flow(cell_lef)
@@ -22,26 +36,63 @@ foreach lef $flow(macro_lefs) {
     read_lef $lef
 }
 foreach library $flow(slow_libs) {
-    read_liberty $library
+    set name [expr {[string match RM_* [file tail $library]] ? [dict get $sram_corners $corner] : $corner}]
+    read_liberty [string map [list $slow_corner $name] $library]
 }
+
+# ----------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------
+
 read_verilog $out/$block.v
 link_design $block
 
 set block_db [ord::get_db_block]
-note [format "netlist   %s.v, %d instances, %d nets, %d ports" $block \
-          [llength [$block_db getInsts]] [llength [$block_db getNets]] [llength [$block_db getBTerms]]]
+set first [expr {$mode eq [lindex $::env(HANDOFF_MODES) 0]}]
+if {$first && $corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
+    note [format "netlist   %s.v, %d instances, %d nets, %d ports" $block \
+              [llength [$block_db getInsts]] [llength [$block_db getNets]] [llength [$block_db getBTerms]]]
+}
+
+# The ports must be the abstract's signal pins, as the abstract's own
+# session listed them.
+set channel [open $out/logs/abstract_pins.txt r]
+set abstract_pins [lsort [split [string trim [read $channel]] \n]]
+close $channel
+set ports [lsort [lmap bterm [$block_db getBTerms] {$bterm getName}]]
+if {$ports ne $abstract_pins} {
+    set differing {}
+    foreach name [concat $ports $abstract_pins] {
+        if {($name in $ports) != ($name in $abstract_pins)} {
+            lappend differing $name
+        }
+    }
+    error "handoff: the netlist ports and the abstract pins differ in [llength $differing] names ([lrange $differing 0 4])"
+}
 
 # ----------------------------------------------------------------------
-# Parasitics
+# Constraints and parasitics
 # ----------------------------------------------------------------------
 
-# Every driver with a load must be annotated by each corner's file.
-# The timer also lists outputs that drive no load (unused Q_N and SRAM
-# outputs), which have no wire to extract.
-foreach corner $::env(HANDOFF_CORNERS) {
-    set spef $out/${block}_$corner.spef
-    read_spef $spef
+# The SPEF comes after the SDC, whose port loads are timed only once
+# the parasitics are read again.
+set sdc  $out/${block}_$mode.sdc
+set spef $out/${block}_$corner.spef
+read_sdc $sdc
+read_spef $spef
 
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+if {[llength $clocks] == 0} {
+    error "handoff: $sdc defines no clock"
+}
+if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
+    note [format "sdc       %-34s clocks %s" [file tail $sdc] [join $clocks {, }]]
+}
+
+# Every driver with a load must be annotated by the corner's file. The
+# timer also lists outputs that drive no load (unused Q_N and SRAM
+# outputs), which have no wire to extract. Once a corner is enough.
+if {$first} {
     set listing $out/logs/annotation_$corner.txt
     report_parasitic_annotation -report_unannotated > $listing
     set channel [open $listing r]
@@ -62,6 +113,9 @@ foreach corner $::env(HANDOFF_CORNERS) {
             continue
         }
         set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
         if {$pin eq ""} {
             error "handoff: $listing names $name, which the netlist lacks"
         }
@@ -86,22 +140,22 @@ foreach corner $::env(HANDOFF_CORNERS) {
     if {![regexp {Found 0 partially unannotated drivers} [join $lines \n]]} {
         error "handoff: $spef leaves drivers partly unannotated, see $listing"
     }
-    note [format "spef    %-34s every driver annotated, %d outputs without load" \
+    note [format "spef      %-34s every driver annotated, %d outputs without load" \
               [file tail $spef] $unloaded]
 }
 
 # ----------------------------------------------------------------------
-# Constraints by mode
+# Worst slack
 # ----------------------------------------------------------------------
 
-foreach mode $::env(HANDOFF_MODES) {
-    set sdc $out/${block}_$mode.sdc
-    read_sdc -mode $mode $sdc
-    set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-    if {[llength $clocks] == 0} {
-        error "handoff: $sdc defines no clock"
-    }
-    note [format "sdc     %-34s clocks %s" [file tail $sdc] [join $clocks {, }]]
-}
+# Setup counts recovery and hold counts removal, as in sign-off's
+# figures.
+set setup [worst_slack -max]
+set hold  [worst_slack -min]
+set channel [open $out/logs/slack_${mode}_$corner.txt w]
+puts $channel [format "%s %s %.6f %.6f" $mode $corner $setup $hold]
+close $channel
+note [format "slack     %-6s at %-16s setup %7.3f ns, hold %7.3f ns" $mode $corner $setup $hold]
 
 close $report
+file rename -force $report_file.new $report_file

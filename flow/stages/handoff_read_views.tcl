@@ -6,10 +6,44 @@ set block $::env(FLOW_BLOCK)
 set out   $::env(HANDOFF_OUT)
 source $::env(FLOW_ROOT)/flow/$block/setup.tcl
 
-set report [open $out/logs/read_views.rpt w]
+# The report is renamed into place at the end, so a session that stops
+# leaves no target behind.
+set report_file $out/logs/read_views.rpt
+set report [open $report_file.new w]
 proc note {text} {
     puts $::report $text
     puts "handoff: $text"
+}
+
+# Late clock-to-output of each output pin in a timing view, from the
+# first entry (least slew and load) of its edge arcs. The model keeps
+# its early arcs in the groups with an sdf_cond.
+proc clock_to_output {file} {
+    set found {}
+    set pin ""
+    set late 0
+    set wanted 0
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set late 0
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set late 0
+        } elseif {[regexp {timing_type\s*:\s*(rising|falling)_edge} $line]} {
+            set late 1
+        } elseif {[regexp {sdf_cond} $line]} {
+            set late 0
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line]} {
+            set wanted $late
+        } elseif {$wanted && [regexp {values\("\s*([-0-9.eE+]+)} $line -> value]} {
+            if {![dict exists $found $pin] || $value > [dict get $found $pin]} {
+                dict set found $pin $value
+            }
+            set wanted 0
+        }
+    }
+    close $channel
+    return $found
 }
 
 proc layer_names {boxes} {
@@ -81,6 +115,10 @@ if {[lsort $supply_pins] ne [lsort [list $flow(power_net) $flow(ground_net)]]} {
 }
 note "signal pins [llength $signal_pins]"
 
+set channel [open $out/logs/abstract_pins.txt w]
+puts $channel [join [lsort $signal_pins] \n]
+close $channel
+
 # ----------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------
@@ -113,7 +151,42 @@ foreach corner $::env(HANDOFF_CORNERS) {
     if {$arcs == 0} {
         error "handoff: $library has no timing arcs"
     }
-    note [format "liberty %-34s %d pins, %d arc sets" $library $bits $arcs]
+
+    set channel [open $out/$library.lib r]
+    set text [read $channel]
+    close $channel
+    foreach name $pins(clocks) {
+        if {![regexp [format {pin\("%s"\) \{[^\}]*clock : true;} $name] $text]} {
+            error "handoff: $library does not mark $name as a clock"
+        }
+    }
+    set outputs($corner) [clock_to_output $out/$library.lib]
+    if {[dict size $outputs($corner)] == 0} {
+        error "handoff: $library has no clock-to-output arc"
+    }
+    note [format "liberty   %-34s %d pins, %d arc sets, %d outputs timed from a clock" \
+              $library $bits $arcs [dict size $outputs($corner)]]
 }
 
+# A model written with several corners loaded takes the slow corner's
+# clock-to-output at each of them. The fast view must be quicker than
+# the slow one at every output.
+set slow [lindex $::env(HANDOFF_CORNERS) 0]
+set fast [lindex $::env(HANDOFF_CORNERS) end]
+dict for {name delay} $outputs($slow) {
+    if {![dict exists $outputs($fast) $name]} {
+        error "handoff: the $fast view has no clock-to-output arc at $name"
+    }
+    if {[dict get $outputs($fast) $name] >= $delay} {
+        error "handoff: $name leaves the clock no sooner at $fast ([dict get $outputs($fast) $name] ns) than at $slow ($delay ns)"
+    }
+}
+set sample [lindex [lsort [dict keys $outputs($slow)]] 0]
+if {[dict exists $outputs($slow) pt_valid]} {
+    set sample pt_valid
+}
+note [format "clock to %-11s %s" $sample \
+          [join [lmap corner $::env(HANDOFF_CORNERS) {format "%s %.3f ns" $corner [dict get $outputs($corner) $sample]}] {, }]]
+
 close $report
+file rename -force $report_file.new $report_file

@@ -19,6 +19,70 @@ file mkdir $out/logs
 # Abstract
 # ----------------------------------------------------------------------
 
+# No signal wire, cell or macro may reach above the top signal layer,
+# because the supply pin layer is left open in the abstract below and
+# the layer over it belongs to the chip.
+set tech [ord::get_db_tech]
+set top_signal [lindex [split $flow(signal_layers) -] end]
+set top_level [[$tech findLayer $top_signal] getRoutingLevel]
+
+set high 0
+set decoder [odb::dbWireDecoder]
+foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT] &&
+            [[$decoder getLayer] getRoutingLevel] > $top_level} {
+            incr high
+        }
+    }
+}
+if {$high > 0} {
+    error "handoff: $high signal wire segments lie above $top_signal"
+}
+
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set boxes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend boxes {*}[$mpin getGeometry]
+            }
+        }
+        foreach box $boxes {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                error "handoff: [$master getName] has shapes on [$layer getName]"
+            }
+        }
+    }
+}
+
+# Supply wires and their vias stop at the strap layer.
+set strap_level [[$tech findLayer $grid(strap_layer)] getRoutingLevel]
+foreach net [[ord::get_db_block] getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$box getTechLayer]
+            }
+            if {[$layer getRoutingLevel] > $strap_level} {
+                error "handoff: [$net getName] has wires on [$layer getName]"
+            }
+        }
+    }
+}
+
 # Every layer in use is blocked over the whole die, signal pins and all.
 # The supply pin layer keeps its pins alone: its only shapes are the
 # supply stripes, and an obstruction over them would hide the pins from
