@@ -29,11 +29,27 @@ mutants:
 early: $(BUILD)/$(DESIGN)/flow/placed.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# The layout is built first when it is missing. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
+signoff: gds
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean-signoff:
 	rm -rf $(BUILD)/signoff
+
+# ----------------------------------------------------------------------
+# Layout picture of the README
+# ----------------------------------------------------------------------
+
+PICTURE_DEF ?= $(BUILD)/$(DESIGN)/flow/final.def
+
+.PHONY: picture
+picture: doc/images/baldachin_layout.png
+
+doc/images/baldachin_layout.png: $(PICTURE_DEF) scripts/layout_picture.py
+	LAYOUT=$(PICTURE_DEF) PICTURE=$@ BLOCK=$(DESIGN) klayout -zz -r scripts/layout_picture.py
 
 # ----------------------------------------------------------------------
 # Landing checks (the README's test command is `make ci`)
@@ -69,10 +85,19 @@ ci-floorplan:
 ci-slack:
 	python3 scripts/check_flow_slack.py --final $(BUILD)/$(DESIGN)/flow/reports/final.rpt
 
-# A report that misses a target passes only while the pending list names it.
-# A report that times out has failed too.
+# A report passes CI when it ran to its end and every miss it names is
+# listed in signoff/pending. A crash or a time-out leaves no verdict.
+# The reports read the layout as it stands and never rebuild it.
+REPORT_LOGS = $(PNR_OUT)/logs
+
 ci-clocks:
-	timeout 900 $(MAKE) clock_report || grep -q '^clock_report ' signoff/pending
+	@mkdir -p $(REPORT_LOGS)
+	rm -f $(REPORT_LOGS)/clock_report.log
+	-timeout 900 $(MAKE) -o $(PNR_OUT)/final.odb clock_report
+	python3 scripts/report_gate.py clock_report $(REPORT_LOGS)/clock_report.log
 
 ci-trunks:
-	timeout 900 $(MAKE) trunk_report || grep -q '^trunk_report ' signoff/pending
+	@mkdir -p $(REPORT_LOGS)
+	rm -f $(REPORT_LOGS)/trunk_report.log
+	-timeout 900 $(MAKE) -o $(PNR_OUT)/final.odb trunk_report
+	python3 scripts/report_gate.py trunk_report $(REPORT_LOGS)/trunk_report.log

@@ -147,6 +147,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "clock_report: %s at slow_1p08V_125C, late derate, %s" [file tail $layout] $wires]
 puts [format "%-9s %7s %7s %11s %11s %9s %10s %9s  %s" clock sinks macros "insertion" "earliest" "skew" "registers" "limits" "verdict"]
 set failed 0
+set misses {}
 set details {}
 set arrival_of {}
 foreach clock [dict keys $targets(insertion)] {
@@ -192,9 +193,13 @@ foreach clock [dict keys $targets(insertion)] {
     set register_spread [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
     set insertion_limit [dict get $targets(insertion) $clock]
     set verdict pass
-    if {$insertion > $insertion_limit || $skew > $targets(skew)} {
+    if {$insertion > $insertion_limit} {
         set verdict FAIL
-        set failed 1
+        lappend misses $clock:insertion
+    }
+    if {$skew > $targets(skew)} {
+        set verdict FAIL
+        lappend misses $clock:skew
     }
     puts [format "%-9s %7d %7d %8.3f ns %8.3f ns %6.3f ns %7.3f ns %4.1f/%.1f  %s" $clock [llength $sinks] $macros \
               $insertion $earliest $skew $register_spread $insertion_limit $targets(skew) $verdict]
@@ -228,8 +233,14 @@ foreach name $macro_names {
     }
 }
 
+# A completed report names each miss on its last line; anything else
+# there means that the report did not run to its end.
 if {$failed} {
     puts "clock_report: FAIL"
+    exit 1
+}
+if {[llength $misses] > 0} {
+    puts "clock_report: misses [join $misses]"
     exit 1
 }
 puts "clock_report: pass"

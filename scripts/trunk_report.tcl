@@ -58,6 +58,7 @@ foreach layer $targets(trunk_layers) {
 # ----------------------------------------------------------------------
 
 set failures {}
+set missed_nets {}
 set trunk {}
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -209,6 +210,7 @@ foreach net [lsort -dictionary -index 0 [lmap net $trunk {list [$net getName] $n
         lappend lines [format "%-40s %-7s %-6s %6.3f um %9.2f um %8.2f um  %s" $name $layer $kind $width $length \
                            [expr {$gap eq "" ? -1 : double($gap) / $units}] $verdict]
         if {$verdict ne "pass"} {
+            dict set missed_nets $name 1
             lappend failures [format "%s: %s segment of %.3f um width at (%.2f %.2f)" $name $layer $width \
                                   [expr {double($x0) / $units}] [expr {double($y0) / $units}]]
         }
@@ -246,7 +248,8 @@ if {[llength $failures] > 0} {
     if {[llength $failures] > 20} {
         puts "  ... [expr {[llength $failures] - 20}] more"
     }
-    puts "trunk_report: FAIL, [llength $failures] faults"
+    puts "trunk_report: [llength $failures] faults"
+    puts "trunk_report: misses [join [lsort [dict keys $missed_nets]]]"
     exit 1
 }
 puts "trunk_report: pass"
