@@ -12,9 +12,9 @@ Baldachin-MPiA design review
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through the requirements and the plan. A second
 set of cases (S1 to S6) was read from the plan later, and the project added
-its own (P1 to P5) while writing the specification. Each row gives the
-failing case, its severity, the fix and the test or run that covers it.
-Test names are runs of the top-level testbench.
+its own (P1 to P14) while writing the specification and closing the layout.
+Each row gives the failing case, its severity, the fix and the test or run
+that covers it. Test names are runs of the top-level testbench.
 
 ===  ========  ============================================  ============================================  ===========================
 ID   Severity  Failing case                                  Fix                                           Covered by
@@ -72,7 +72,37 @@ P6   major     the reset inputs of registers without a       each load gets its 
                functional reset, tied high through one       placement, and each data port a buffer        check, runs r06 and r07
                die-wide tie net, reached 1.67 ns of slew
                behind buffer chains built by placement
+P7   major     a sign-off exception listed 640 scorer        the array is packed, so synthesis and the     sign-off rtl check without
+               registers as moved: a two-dimensional         RTL reader name each bit alike (RTL change    the exception, run r08
+               unpacked array was named differently by       after freeze); the exception is removed
+               synthesis and the RTL reader
+P8   major     the landing checks of the clock and trunk     a report names each miss on its last line;    make ci-clocks and
+               reports passed on a crash or a time-out       CI passes a completed report whose misses     ci-trunks on an empty
+               whenever the pending list named the report    are all listed, and nothing else              database (both fail)
+P9   minor     the layout picture showed filler cells over   a committed script draws the routed block     make picture
+               the whole core                                without fill, with macros and trunks
+P10  major     leaf buffers clustered across a two-port      each pin channel's sinks get a leaf buffer    sign-off clocks check,
+               macro clocked registers in two pin channels   of their own, which joins the channel         run r08
+               over the macro (168 ps at the typical
+               corner, limit 150 ps)
+P11  major     line-store macros clocked up to 0.514 ns      trim cells down to a 16x buffer set each      clock report, run r08
+               ahead of the latest register gave 0.615 ns    macro's advance to the least that closes its
+               of skew (limit 0.6)                           read path; registers balanced within 0.35 ns
+P12  minor     the router tapered trunk pieces to the        the ECO stage writes those pieces anew at     trunk report, run r08
+               default width where a trunk changes track     the rule's width and lets the router mend
+               or meets a supply via stack                   any spacing fault
+P13  major     later repairs saw scan_en as a constant, so   every design repair frees scan_en and         sign-off electrical
+               its tree from placement reached 1.15 ns       test_mode, then reads the constraints again   check, run r08
+P14  minor     one tie cell per constant input gives 11,826  left as it is; listed as area to recover      README
+               of about 130,000 placed cells
 ===  ========  ============================================  ============================================  ===========================
+
+The crossing FIFO's reset handshake assumes that ``clk_core`` runs while
+``rst_fe_n`` is asserted, because the core must sample the write side's
+reset indication. A pulse on ``rst_fe_n`` with ``clk_core`` stopped lets the
+write side restart without the core's acknowledgement (70 stale reads in a
+directed simulation). The integration notes state the condition, and no
+testbench stops ``clk_core``.
 
 2 Cases worked without a fault
 ==============================

@@ -41,14 +41,15 @@ Port               Dir  Width  Clock       Edge   Function
 ``st_ready``       out  1      clk_core    south  the block takes records (section 6)
 ``st_overflow``    out  1      clk_core    south  at least one record was dropped
 ``st_drops``       out  8      clk_core    south  records dropped since a reset of either domain, saturating at 255
-``st_flush``       out  1      clk_core    south  from a marker's pop until the line advances
+``st_flush``       out  1      clk_core    south  a marker flush is running (section 5.2)
 ``st_early``       out  1      clk_core    south  one cycle for each early decision
 ``st_unresolved``  out  1      clk_core    south  one cycle after each unresolved point is transferred
 =================  ===  =====  ==========  =====  ==============================================
 
-The front-end port has no back-pressure. A record is taken at every rising
-edge of ``clk_fe`` with ``fe_valid`` high, unless it is ignored or dropped as
-section 6 states. The point port is a valid/ready handshake. A point is
+The front-end port has no back-pressure. A record is written into the
+crossing FIFO at every rising edge of ``clk_fe`` with ``fe_valid`` high,
+unless it is ignored or dropped as sections 5.1 and 6 state. The block
+takes records from the crossing FIFO in order. The point port is a valid/ready handshake. A point is
 transferred at a rising edge of ``clk_core`` with ``pt_valid`` and
 ``pt_ready`` both high. While ``pt_valid`` is high and ``pt_ready`` low,
 ``pt_data`` holds its value and ``pt_valid`` stays high.
@@ -100,8 +101,9 @@ keeps the base zone in force when it arrived until its point is sent.
 4 Point format
 ==============
 
-Every echo that the block accepts gives exactly one point, unless
-``rst_core_n`` is asserted before the point is sent.
+Every echo that is written into the crossing FIFO gives exactly one point,
+unless a reset is asserted before the point is sent. Section 6 states which
+echoes a reset loses.
 
 =========  ============  =======================================================
 Bits       Field         Meaning
@@ -127,13 +129,12 @@ channels free.
 5 Throughput and back-pressure
 ==============================
 
-The block takes one record in every ``clk_core`` cycle and sends one point
-in every cycle while ``pt_ready`` is high, except during a marker flush and
-the clear after ``rst_core_n``. Back-pressure never stalls the pipeline
-registers. The input stage takes a record only while the output FIFO (16
-points) has room for every point that records already in the pipeline can
-still give. While ``pt_ready`` is low the crossing FIFO (64 records) fills,
-and then records are dropped.
+The block can take one record in every ``clk_core`` cycle and send one
+point in every cycle while ``pt_ready`` is high, except during a marker
+flush and the clear after ``rst_core_n``. Back-pressure never stalls the
+pipeline registers. The input stage takes a record only while the output
+FIFO (16 points) has room for every point that records already in the
+pipeline can still give.
 
 The throughput figure is measured as follows. ``pt_ready`` is held low
 until the crossing FIFO is full of echo records, every channel having 16
@@ -142,56 +143,119 @@ echoes pending. ``pt_ready`` is then raised and echoes go on at one per
 the 128th, both included, the figure is N = 1000 x 128 / C, and it must be
 at least 1000.
 
-A record that arrives while the crossing FIFO is full is dropped. The drop
-is counted in ``st_drops`` (saturating at 255), ``st_overflow`` goes high
-and stays high until a reset of either domain, and the next record that is
-written carries a gap (section 4.8 of the block specification).
-
 The block absorbs records at the full ``clk_fe`` rate without a drop as
 long as ``pt_ready`` stays high and scan-line markers are at least 3,500
 records apart. With bins spread evenly over the four bin banks, 1,000
 records are enough. The derivation is in section 5.3 of the block
 specification.
 
+5.1 Drops
+---------
+
+The crossing FIFO holds 64 records. A record offered while it is full is
+dropped. The drop is counted in ``st_drops`` (saturating at 255),
+``st_overflow`` goes high and stays high until a reset of either domain,
+and the next record that is written carries a gap (section 4.8 of the
+block specification). The write side judges the FIFO full against the read
+pointer as synchronized into ``clk_fe`` (two stages). When the core frees
+an entry of a full FIFO, a record offered at the first or second rising
+``clk_fe`` edge after that pop is still dropped, and one offered at the
+third is written. A drop shows in ``st_drops`` at the fourth rising
+``clk_core`` edge after the ``clk_fe`` edge that dropped it, and in
+``st_overflow`` one edge later.
+
+5.2 Marker flush
+----------------
+
+A marker is taken like any record. From the next ``clk_core`` cycle on,
+``st_flush`` is high and no further record is taken. The records behind
+the marker, a second marker included, wait in the crossing FIFO, and are
+dropped once it is full. When the marker reaches the decision stage, the
+pending echoes of channel 0, 1, 2 and 3 are decided one per cycle, oldest
+first, each only in a cycle in which the output FIFO has a free entry.
+The line advances in the cycle in which the last of those points is
+written into the line store, or later if the scrubber has not yet finished
+the line's slot. In that cycle ``st_flush`` is still high and the first
+record behind the marker is taken. ``st_flush`` is low from the next
+cycle, unless that record is a marker.
+
+A second marker directly behind the first has no echo to decide, but its
+flush still waits for the scrub of the new line's slot, which starts at the
+line advance and takes at least 512 cycles. Two markers that close
+together therefore drop records when records arrive at the full ``clk_fe``
+rate.
+
+5.3 Output FIFO full
+--------------------
+
+While ``pt_ready`` is low, the output FIFO fills and the input stage stops
+taking records once every free entry is claimed by a record in the
+pipeline. No point is lost, repeated or reordered. A flush decision waits
+for a free entry, while normal and early decisions use the entry that their
+record claimed. ``pt_valid`` stays high and ``pt_data`` holds its value
+until the point is transferred. The crossing FIFO then fills, and records
+are dropped as section 5.1 states. After ``pt_ready``
+rises, a point leaves in every cycle until the output FIFO is empty.
+``pt_ready`` has no effect while ``pt_valid`` is low.
+
 6 Resets
 ========
 
 Both resets are asynchronous in assertion and synchronized in release, each
 in the domain that it resets. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. The cycle counts below hold at the nominal clock
+frequencies with every synchronizer resolving in its first cycle. A
+synchronizer that resolves late adds one cycle of its own clock.
 
 6.1 rst_core_n
 --------------
 
 ``rst_core_n`` resets the whole core and the whole crossing FIFO, both
-sides. Metrics, survivors, pending echoes, emission histories, configuration
-registers, line counter and output FIFO are cleared. Pending echoes give no
-point. ``pt_valid`` is low while the core is in reset and until a point is
-ready after it. After the release the core clears all 12 line-store macros
-to empty words (512 cycles), and records sent in that time wait in the
-crossing FIFO. ``st_ready`` rises when the clear is done and the write side
-of the crossing FIFO runs, and it falls only for a reset and the clear
-that follows it, not for a full FIFO or a flush. The front end is expected to wait for
-``st_ready``. Records offered before the write side runs are ignored, not
-counted as drops.
+sides. The write side is reset through a ``clk_fe`` synchronizer of its
+own, so both sides enter reset at the assertion. Metrics, survivors,
+pending echoes, emission histories, configuration registers, line counter
+and output FIFO are cleared. Records in the crossing FIFO and in the
+pipeline and pending echoes give no point. ``pt_valid`` falls at the
+assertion, so a point that is offered then is not transferred.
+
+After the release the core clears all 12 line-store macros to empty words
+(512 cycles). The write side runs again from the 10th or 11th rising edge
+of ``clk_fe`` after the release, depending on the phase of the two clocks,
+and the record offered at that edge is the first that is written. Records
+written before the clear is done wait in the crossing FIFO, and records
+beyond its 64 entries are dropped and counted. ``st_ready`` rises at the
+515th rising edge of ``clk_core`` after the release (2 edges of the reset
+synchronizer, the 512-cycle clear and the status register). It falls only
+for a reset and the clear that follows it, not for a full FIFO or a flush.
+The front end is expected to wait for ``st_ready``. ``pt_valid`` stays low
+until the first point of a record taken after the release is ready, so
+``pt_ready`` has no effect in the first cycle after the release.
 
 6.2 rst_fe_n
 ------------
 
 ``rst_fe_n`` alone resets the write side of the crossing FIFO and empties
-it. The core finishes the records that it has already taken, stops taking
-records, and clears its read side synchronously. The core's metrics, line
+it. Records offered while it is asserted are ignored, not counted as drops.
+The core finishes the records that it has already taken, and takes its last
+record at or before the third rising edge of ``clk_core`` after the
+assertion. It then holds, clearing its read side and forcing ``st_drops``
+and ``st_overflow`` to 0, and ``st_ready`` falls. Of the
+records in the crossing FIFO at the assertion, those taken before the hold
+are processed and the rest are lost, without a point and without being
+counted as drops. Which of the last records are taken depends on the
+phase of the two clocks and is not specified. The core's metrics, line
 store, emission histories and configuration stay as they are, and the
 output FIFO goes on sending points under the normal handshake, so
-``pt_valid`` is not forced low. The core stops taking records within three
-``clk_core`` cycles of the assertion. Of the records in the crossing FIFO at
-that time, those taken before the stop are processed and the rest are
-lost, without a point and without being counted as drops. Which of the
-last records are taken depends on the synchronizers and is not specified. After the release
-the write side runs again once the core has acknowledged the reset, about
-five ``clk_fe`` cycles, and ``st_ready`` goes low for that time. Records
-offered before the write side runs are ignored. The first record written
-after the release carries a gap.
+``pt_valid`` is not forced low and the point port is unaffected in the
+first cycle after the release.
+
+The write side runs again only once the core has acknowledged the reset.
+The first record written is the one offered at the 8th or 9th rising
+edge of ``clk_fe`` after the release, depending on the phase of the two
+clocks, and it carries a gap. ``st_ready`` rises three rising
+``clk_core`` edges after the write side runs. ``clk_core`` must run while
+``rst_fe_n`` is asserted, because the acknowledgement is sampled on it
+(integration notes, section 4).
 
 6.3 A record in the first cycle after a release
 -----------------------------------------------
@@ -218,20 +282,58 @@ see the reset release.
 ==============================
 
 Several requests can meet on one address or resource. The outcome of each
-is given here.
+is given below, grouped by resource. Where a case cannot occur, the reason
+is given instead.
 
-=============================================  =============================================================
-Case                                           Outcome
-=============================================  =============================================================
-scrub rewrite and output write, same word      the output write wins, and a scrub rewrite whose read came
-                                               before an output write to that word is cancelled
-marker flush and a record behind the marker    the record waits in the crossing FIFO until the flush and the
-                                               scrub of the line's slot are done; this holds for a second
-                                               marker too
-emission-ring write and a ring read, same      cannot meet: a ring entry is read at most 48 emissions of its
-entry                                          channel after it was written (early decisions)
-configuration record and echoes in flight      takes effect in record order (section 3.1)
-echo of a channel with no emission yet         every zone is invalid and the point is unresolved
-two echoes of one channel and bin in a line    both give points; the later decision is left in the line store
-record in the first cycle after a release      ignored (section 6.3)
-=============================================  =============================================================
+==============================================  =============================================================
+Case                                            Outcome
+==============================================  =============================================================
+**Line store**
+neighbor read and output write, same macro      Cannot meet. Reads go to the slots of lines n-1 and n-2, and
+                                                writes and the scrubber to the slot of line n. The slots
+                                                rotate only at a line advance, which waits for the last
+                                                write of the line.
+neighbor read and scrubber, same macro          Cannot meet, for the same reason.
+output write and scrub read, same bank          The output write takes the port. The scrub read waits for
+                                                the next cycle without an output write to that bank.
+output write and scrub rewrite, same bank       The output write takes the port. The rewrite waits in a
+                                                queue of two per bank.
+output write to a word between its scrub read   The rewrite is cancelled, so the written point stays. This
+and the rewrite                                 holds for a write in the cycle after the read, in the cycle
+                                                of the rewrite and while the rewrite waits in the queue.
+two echoes of one channel and bin in a line     Both give points. The later decision is left in the line
+                                                store.
+clear after ``rst_core_n`` and any access       Cannot meet, because no record is taken until the clear is
+                                                done.
+**Two-port macros**
+emission-ring write and read, same entry        Cannot meet. An entry is overwritten by the 64th later
+                                                emission of its channel, and the early-decision rule reads
+                                                every entry before that (block specification, section 6.2).
+echo-delay write and read, same entry           Cannot meet. An entry is read when its echo is decided,
+                                                before 16 later echoes of its channel and those in the
+                                                pipeline have been written, and it is overwritten only by
+                                                the 64th later echo of the channel.
+**Crossing FIFO**
+record offered while full                       Dropped and counted (section 5.1).
+pop that frees an entry of a full FIFO and a    Dropped at the first two rising ``clk_fe`` edges after the
+record offered soon after                       pop, written from the third on (section 5.1).
+reset and records that the core has not taken   Lost without a point or a drop (sections 6.1 and 6.2).
+record in the first cycle after a release       Ignored (section 6.3).
+**Output FIFO**
+output FIFO full and ``pt_ready`` low           The input stops and flush decisions wait. No point is lost
+                                                (section 5.3).
+point push and point transfer, same cycle       Both happen, and the order of points is kept.
+``rst_core_n`` asserted while ``pt_valid`` is   No transfer, because ``pt_valid`` falls at the assertion.
+high
+**Pipeline**
+marker flush and records behind the marker      The records wait in the crossing FIFO until the line
+                                                advances (section 5.2).
+marker directly behind a marker                 It waits as any record, and its flush waits for the scrub
+                                                of the new line's slot (section 5.2).
+configuration record and echoes in flight       Takes effect in record order (section 3.1).
+two configuration records to one register       The later one is in force, in record order.
+normal, early and flush decisions, one channel  Cannot meet. A normal decision uses an echo's slot, an early
+                                                decision an emission's slot, and a flush runs with no record
+                                                in the pipeline.
+echo of a channel with no emission yet          Every zone is invalid and the point is unresolved.
+==============================================  =============================================================
