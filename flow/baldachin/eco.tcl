@@ -11,6 +11,65 @@ extract_parasitics -ext_model_file $corners(rules) -for_timing
 flow_report_scenes $report "Slack on the routed database"
 
 # ----------------------------------------------------------------------
+# SRAM advance on extracted wires
+# ----------------------------------------------------------------------
+
+# The clock stage sets each line-store macro's advance on placement
+# estimates, which read the read paths about 0.1 ns worse than the routed
+# wires do, so the macros ran up to 0.48 ns ahead where their read paths
+# had 0.14 ns to spare. A delay cell at the macro's clock pin takes back
+# what the read paths do not need, keeping the margin given; the cell is
+# routed with the balance buffers below.
+set_scene [lindex $corners(scenes) 0]
+set trims {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $floorplan(line_store)} {
+        continue
+    }
+    set outputs {}
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+            lappend outputs $pin
+        } elseif {[$net getSigType] eq "CLOCK"} {
+            set clock_pin $pin
+            set box [$iterm getBBox]
+        }
+    }
+    if {$clock_pin eq "" || [llength $outputs] == 0} {
+        continue
+    }
+    set outputs [get_pins $outputs]
+    set slack [get_property [lindex [find_timing_paths -path_delay max -through $outputs] 0] slack]
+    set name "[regsub -all {[^A-Za-z0-9_]+} [plain_name [$inst getName]] _]_trim"
+    set location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set best ""
+    set best_slack $slack
+    foreach cell $cts(trim_cells) {
+        begin_trial
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name $name \
+            -net_name ${name}_net -location $location
+        set trial [get_property [lindex [find_timing_paths -path_delay max -through $outputs] 0] slack]
+        end_trial -undo
+        if {$trial >= $eco(advance_margin) && $trial < $best_slack} {
+            set best $cell
+            set best_slack $trial
+        }
+    }
+    if {$best ne ""} {
+        lappend trims [list $best $clock_pin $name $location]
+    }
+    puts [format "eco: %-48s read slack %.3f ns%s" [plain_name [$inst getName]] $slack \
+              [expr {$best eq "" ? "" : [format ", %.3f ns behind %s" $best_slack $best]}]]
+}
+puts "eco: [llength $trims] macro clock pins trimmed"
+
+# ----------------------------------------------------------------------
 # Clock balance on extracted wires
 # ----------------------------------------------------------------------
 
@@ -18,12 +77,17 @@ flow_report_scenes $report "Slack on the routed database"
 # little room, so the trees are balanced once more on extracted wires and
 # the new buffers are routed.
 global_route -start_incremental
+foreach trim $trims {
+    lassign $trim cell clock_pin name location
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name $name \
+        -net_name ${name}_net -location $location
+}
 set balance [flow_balance_clocks $eco(balance_spread) $eco(balance_tolerance)]
 flow_clear_regions
 flow_keep_channel_drivers
 detailed_placement
 global_route -end_incremental
-if {[llength $balance] > 0} {
+if {[llength $balance] + [llength $trims] > 0} {
     detailed_route {*}$route_args
     extract_parasitics -ext_model_file $corners(rules) -for_timing
 }
@@ -48,7 +112,8 @@ foreach {scene mode role kit_corner} $corners(scenes) {
 set_scene [lindex $corners(scenes) 0]
 
 repair_routed_timing -rounds $eco(rounds) -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
-    -extract_args [list -ext_model_file $corners(rules)] -route_args $route_args
+    -extract_args [list -ext_model_file $corners(rules)] -route_args $route_args \
+    -design_args [list -slew_margin $repair(slew_margin) -case_ports]
 
 foreach {scene mode role kit_corner} $corners(scenes) {
     set_scene $scene

@@ -171,6 +171,7 @@ set cts(balance_tolerance)       0.03
 set repair(rounds)               2
 set repair(setup_margin)         0.0
 set repair(hold_margin)          0.03
+set repair(slew_margin)          10
 set repair(macro_hold_margin)    0.07
 
 # ----------------------------------------------------------------------
@@ -205,6 +206,7 @@ set eco(balance_spread)          0.35
 set eco(balance_tolerance)       0.03
 set eco(time_limit)              3600
 set eco(trunk_rounds)            3
+set eco(advance_margin)          0.06
 
 # ----------------------------------------------------------------------
 # Final database

@@ -46,15 +46,16 @@ proc flow_read_all_constraints {} {
 # Design repair with the test ports free. Case analysis makes them
 # constants, whose nets the repair would leave without buffer trees
 # (scan_en reached 1.15 ns of slew behind placement's inverters); the
-# constraints are read again afterwards.
+# constraints are read again afterwards. The slew margin covers the
+# estimates, which read up to 4% below sign-off's extraction.
 proc flow_repair_design {} {
-    global place corners
+    global place corners repair
     foreach {scene mode role kit_corner} $corners(scenes) {
         set_scene $scene
         unset_case_analysis [get_ports $place(free_ports)]
     }
     set_scene [lindex $corners(scenes) 0]
-    repair_design
+    repair_design -slew_margin $repair(slew_margin)
     flow_read_all_constraints
     set_scene [lindex $corners(scenes) 0]
 }
