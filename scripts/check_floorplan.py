@@ -455,8 +455,9 @@ def check_chains(report, design, library, scan):
                 members.append(flop)
                 net = pin_net.get((flop, "Q"))
             elif ports and not flops_next:
-                if ports[0][1] != end:
-                    problem = "ends at %s" % ports[0][1]
+                # The last register may also drive a functional output.
+                if end not in [port[1] for port in ports]:
+                    problem = "ends at %s" % ", ".join(port[1] for port in ports)
                 break
             else:
                 problem = "branches or breaks after %d registers" % len(members)
