@@ -45,10 +45,22 @@ foreach {-> layer body} [regexp -all -inline {\nLAYER\s+(\S+)\s*\n(.*?)\nEND\s+\
     if {[regexp {TYPE\s+ROUTING\s*;} $body] && [regexp {\n\s*WIDTH\s+([0-9.]+)\s*;} $body -> width]} {
         set min_width($layer) $width
     }
+
+    # A plain SPACING rule, or the first entry of the spacing table
+    set spacings {}
+    foreach {-> value} [regexp -all -inline {\n\s*SPACING\s+([0-9.]+)\s*;} $body] {
+        lappend spacings $value
+    }
+    if {[regexp {SPACINGTABLE\s+PARALLELRUNLENGTH[^\n]*\n\s*WIDTH\s+[0-9.]+\s+([0-9.]+)} $body -> value]} {
+        lappend spacings $value
+    }
+    if {[llength $spacings] > 0} {
+        set min_spacing($layer) [tcl::mathfunc::min {*}$spacings]
+    }
 }
 foreach layer $targets(trunk_layers) {
-    if {![info exists min_width($layer)]} {
-        puts "trunk_report: FAIL, $flow(tech_lef) gives no width for $layer"
+    if {![info exists min_width($layer)] || ![info exists min_spacing($layer)]} {
+        puts "trunk_report: FAIL, $flow(tech_lef) gives no width or spacing for $layer"
         exit 1
     }
 }
@@ -141,9 +153,127 @@ proc pin_gap {net box} {
     return $gap
 }
 
+# Shapes of other nets on the trunk layers, and the macros' pins and
+# obstructions there, in bins of 5 um, for the spacing of each segment.
+set bin [expr {5 * $units}]
+proc add_neighbour {layer name x0 y0 x1 y1} {
+    global neighbours bin targets
+    if {$layer ni $targets(trunk_layers)} {
+        return
+    }
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+            lappend neighbours($layer,$i,$j) [list $name $x0 $y0 $x1 $y1]
+        }
+    }
+}
+proc add_via_boxes {name via x y} {
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL"} {
+            add_neighbour [[$box getTechLayer] getName] $name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }
+    }
+}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                add_via_boxes $name $via $x $y
+            } else {
+                set box [$shape getBox]
+                add_neighbour [[$shape getTechLayer] getName] $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                add_neighbour [[$box getTechLayer] getName] $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                continue
+            }
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            lassign [$box getViaXY] x y
+            add_via_boxes $name $via $x $y
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            set boxes [concat $boxes [$mpin getGeometry]]
+        }
+    }
+    foreach box $boxes {
+        if {[$box getTechLayer] eq "NULL"} {
+            continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$orient eq "R0"} {
+            add_neighbour $layer [$inst getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        } elseif {$orient eq "MX"} {
+            add_neighbour $layer [$inst getName] [expr {$x + [$box xMin]}] [expr {$y + $height - [$box yMax]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + $height - [$box yMin]}]
+        } else {
+            set outline [$inst getBBox]
+            add_neighbour $layer [$inst getName] [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]
+        }
+    }
+}
+
+# Distance from a shape to the nearest shape of another net on its layer,
+# in database units; -1 when none lies within 2 um.
+proc spacing_of {name layer x0 y0 x1 y1} {
+    global neighbours bin units
+    set reach [expr {2 * $units}]
+    set best -1
+    for {set i [expr {($x0 - $reach) / $bin}]} {$i <= ($x1 + $reach) / $bin} {incr i} {
+        for {set j [expr {($y0 - $reach) / $bin}]} {$j <= ($y1 + $reach) / $bin} {incr j} {
+            if {![info exists neighbours($layer,$i,$j)]} {
+                continue
+            }
+            foreach other $neighbours($layer,$i,$j) {
+                lassign $other other_name ox0 oy0 ox1 oy1
+                if {$other_name eq $name} {
+                    continue
+                }
+                set dx [expr {max(0, max($ox0 - $x1, $x0 - $ox1))}]
+                set dy [expr {max(0, max($oy0 - $y1, $y0 - $oy1))}]
+                set distance [expr {$dx > 0 && $dy > 0 ? sqrt(double($dx) * $dx + double($dy) * $dy) : max($dx, $dy)}]
+                if {$distance <= $reach && ($best < 0 || $distance < $best)} {
+                    set best $distance
+                }
+            }
+        }
+    }
+    return $best
+}
+
 set reach [expr {round($targets(pin_access) * $units)}]
 set lines {}
 set counts {}
+set per_net {}
 set unrouted 0
 foreach net [lsort -dictionary -index 0 [lmap net $trunk {list [$net getName] $net}]] {
     lassign $net name net
@@ -193,9 +323,19 @@ foreach net [lsort -dictionary -index 0 [lmap net $trunk {list [$net getName] $n
             }
         }
         set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+        set spacing ""
         if {$layer in $targets(trunk_layers) && $width >= $targets(trunk_width) * $min_width($layer) - 0.0005} {
             set kind trunk
             set verdict pass
+            set spacing [spacing_of $name $layer $x0 $y0 $x1 $y1]
+            set spacing_target [expr {$targets(trunk_width) * $min_spacing($layer)}]
+            if {$spacing >= 0 && double($spacing) / $units < $spacing_target - 0.0005} {
+                set verdict FAIL
+            }
+            if {$spacing >= 0 && (![info exists least_spacing($layer)] || $spacing < $least_spacing($layer))} {
+                set least_spacing($layer) $spacing
+            }
+            dict incr per_net "$name $layer"
         } elseif {$covered >= 0.5 * $area} {
             set kind patch
             set verdict pass
@@ -207,19 +347,20 @@ foreach net [lsort -dictionary -index 0 [lmap net $trunk {list [$net getName] $n
             set verdict FAIL
         }
         dict incr counts "$kind $layer $verdict"
-        lappend lines [format "%-40s %-7s %-6s %6.3f um %9.2f um %8.2f um  %s" $name $layer $kind $width $length \
-                           [expr {$gap eq "" ? -1 : double($gap) / $units}] $verdict]
+        set shown_spacing [expr {$spacing eq "" ? "" : ($spacing < 0 ? "over 2" : [format "%.3f" [expr {double($spacing) / $units}]])}]
+        lappend lines [format "%-40s %-7s %-6s %6.3f um %9.2f um %8.2f um %8s  %s" $name $layer $kind $width $length \
+                           [expr {$gap eq "" ? -1 : double($gap) / $units}] $shown_spacing $verdict]
         if {$verdict ne "pass"} {
             dict set missed_nets $name 1
-            lappend failures [format "%s: %s segment of %.3f um width at (%.2f %.2f)" $name $layer $width \
-                                  [expr {double($x0) / $units}] [expr {double($y0) / $units}]]
+            lappend failures [format "%s: %s segment of %.3f um width, %s um from another net, at (%.2f %.2f)" \
+                                  $name $layer $width $shown_spacing [expr {double($x0) / $units}] [expr {double($y0) / $units}]]
         }
     }
 }
 
 if {$listing ne ""} {
     set channel [open $listing w]
-    puts $channel [format "%-40s %-7s %-6s %9s %12s %11s  %s" net layer kind width length "pin gap" verdict]
+    puts $channel [format "%-40s %-7s %-6s %9s %12s %11s %8s  %s" net layer kind width length "pin gap" spacing verdict]
     foreach line $lines {
         puts $channel $line
     }
@@ -233,8 +374,17 @@ if {$listing ne ""} {
 puts [format "trunk_report: %s, rule %s, %d trunk nets, %d segments, %d vias" [file tail $layout] \
           $cts(trunk_rule) [llength $trunk] [llength $lines] [expr {[dict exists $counts vias] ? [dict get $counts vias] : 0}]]
 foreach layer $targets(trunk_layers) {
-    puts [format "  %-7s minimum width %.3f um, trunk width at least %.3f um" $layer $min_width($layer) \
-              [expr {$targets(trunk_width) * $min_width($layer)}]]
+    puts [format "  %-7s minimum width %.3f um, trunk width at least %.3f um; minimum spacing %.3f um, trunk spacing at least %.3f um, least found %s" \
+              $layer $min_width($layer) [expr {$targets(trunk_width) * $min_width($layer)}] $min_spacing($layer) \
+              [expr {$targets(trunk_width) * $min_spacing($layer)}] \
+              [expr {[info exists least_spacing($layer)] ? [format "%.3f um" [expr {double($least_spacing($layer)) / $units}]] : "none within 2 um"}]]
+}
+foreach net [lsort -dictionary [lsort -unique [lmap key [dict keys $per_net] {lindex $key 0}]]] {
+    set parts {}
+    foreach layer $targets(trunk_layers) {
+        lappend parts [format "%s %3d" $layer [expr {[dict exists $per_net "$net $layer"] ? [dict get $per_net "$net $layer"] : 0}]]
+    }
+    puts [format "  %-24s trunk segments %s" $net [join $parts ", "]]
 }
 dict for {key count} $counts {
     if {$key ne "vias"} {
