@@ -14,9 +14,9 @@ import sys
 
 # The integration notes, section 5 (Power): TopMetal2 straps run east
 # to west, 10 um wide, VDD and VSS alternating at 100 um, so each net's
-# straps are 200 um apart. The notes give no phase. It is taken here
-# with VDD centred at 50 um above the die's lower edge and VSS at
-# 150 um, and the chip must place its straps in that phase.
+# straps are 200 um apart, with VDD centred at 50 um above the die's
+# lower edge and VSS at 150 um (the notes' table of feed points), and the
+# chip must place its straps in that phase.
 STRAP_LAYER = "TopMetal2"
 STRAP_WIDTH = 10.0
 STRAP_PITCH = {"VDD": 200.0, "VSS": 200.0}
