@@ -161,5 +161,10 @@ SPEF files hold the same parasitics, because the extraction rules hold one
 model, which is the likely cause of the shift setup difference; it was not
 traced further.
 
+The landing checks (``.ci/run``, which calls ``make ci``) then ran on a
+fresh clone of commit 2006af5 with an empty home and build folder: all 10
+steps passed in 934 seconds, the floorplan check among them, with the same
+clock report (skew 0.442 ns) and trunk spacing (0.495 um) as above.
+
 Release 1.0 is made from commit aa24a76 (tag ``v1.0``). The commits after
 it change checks and documents only, not the design or the flow.
