@@ -54,7 +54,7 @@ doc/images/baldachin_layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 # ----------------------------------------------------------------------
 # Landing checks (the README's test command is `make ci`)
 # ----------------------------------------------------------------------
-CI_STEPS ?= function flow equivalence scan_shift reset_xcheck early floorplan slack clocks trunks
+CI_STEPS ?= function flow equivalence scan_shift reset_xcheck early floorplan slack clocks trunks breakdown
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
@@ -95,6 +95,24 @@ ci-clocks:
 	rm -f $(REPORT_LOGS)/clock_report.log
 	-timeout 900 $(MAKE) -o $(PNR_OUT)/final.odb clock_report
 	python3 scripts/report_gate.py clock_report $(REPORT_LOGS)/clock_report.log
+
+# Instances and cell area of the routed layout by class and origin,
+# against the release targets
+BREAKDOWN_MAX_INSTANCES ?= 115000
+BREAKDOWN_MAX_AREA      ?= 1950000
+
+.PHONY: breakdown
+breakdown:
+	@mkdir -p $(REPORT_LOGS)
+	python3 scripts/cell_breakdown.py --layout $(PNR_OUT)/final.def --csv $(PNR_OUT)/reports/breakdown.csv \
+	    --max-instances $(BREAKDOWN_MAX_INSTANCES) --max-area $(BREAKDOWN_MAX_AREA) > $(REPORT_LOGS)/cell_breakdown.log
+	@sed -n '/^class  /,$$p' $(REPORT_LOGS)/cell_breakdown.log | head -n 14
+
+ci-breakdown:
+	@mkdir -p $(REPORT_LOGS)
+	rm -f $(REPORT_LOGS)/cell_breakdown.log
+	-$(MAKE) -o $(PNR_OUT)/final.odb -o $(PNR_OUT)/final.def breakdown
+	python3 scripts/report_gate.py cell_breakdown $(REPORT_LOGS)/cell_breakdown.log
 
 ci-trunks:
 	@mkdir -p $(REPORT_LOGS)
