@@ -20,7 +20,7 @@ HANDOFF_SETUP = flow/$(HANDOFF_BLOCK)/setup.tcl
 HANDOFF_SLOW  = $(word 1,$(HANDOFF_CORNERS))
 HANDOFF_FILES = $(wildcard constraints/*.sdc constraints/grade/*.tcl)
 HANDOFF_STEM  = $(HANDOFF_OUT)/$(HANDOFF_BLOCK)
-HANDOFF_ENV   = FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(HANDOFF_BLOCK) HANDOFF_OUT=$(HANDOFF_OUT) \
+HANDOFF_ENV   = FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(HANDOFF_BLOCK) HANDOFF_OUT=$(HANDOFF_OUT) FLOW_HOOKS=tools/pnr_hooks.tcl \
                 HANDOFF_DB=$(HANDOFF_DB) HANDOFF_THREADS=$(HANDOFF_THREADS) \
                 HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
                 HANDOFF_EXTRACT_ARGS="$(HANDOFF_EXTRACT_ARGS)" HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
@@ -51,7 +51,7 @@ $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v &: $(HANDOFF_DB
 	$(call handoff_session,$(LAYPNR),handoff_views,views)
 
 # One session for each corner, with that corner's libraries alone
-$(HANDOFF_STEM)_%.lib $(HANDOFF_STEM)_%.spef: $(HANDOFF_DB) flow/stages/handoff_corner.tcl \
+$(HANDOFF_STEM)_%.lib $(HANDOFF_STEM)_%.spef: $(HANDOFF_DB) flow/stages/handoff_corner.tcl tools/pnr_hooks.tcl \
         $(HANDOFF_SETUP) $(HANDOFF_FILES)
 	$(call handoff_session,$(LAYPNR),handoff_corner,corner_$*,HANDOFF_CORNER=$*)
 

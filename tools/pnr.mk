@@ -15,7 +15,8 @@ PNR_SETUP    = flow/$(PNR_BLOCK)/setup.tcl
 PNR_SETTINGS = $(PNR_OUT)/settings
 PNR_LIBRARY  = flow/lib/flow.tcl
 PNR_SDC      = $(wildcard constraints/*.sdc constraints/grade/*.tcl)
-PNR_ENV      = FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(PNR_BLOCK) FLOW_RESULTS=$(PNR_OUT) \
+PNR_HOOKS    = tools/pnr_hooks.tcl
+PNR_ENV      = FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(PNR_BLOCK) FLOW_RESULTS=$(PNR_OUT) FLOW_HOOKS=$(PNR_HOOKS) \
                FLOW_NETLIST=$(PNR_NETLIST) $(if $(PNR_SDC_FILE),FLOW_SDC=$(PNR_SDC_FILE))
 
 # $(call pnr_stage,SCRIPT,LOG)
@@ -86,7 +87,7 @@ $(PNR_OUT)/reports/6_timing.rpt: $(PNR_OUT)/6_detail_place.odb flow/stages/timin
 
 # Clock trees and the stages after them, which time at the slow and fast
 # corners at once.
-PNR_CLOSING = flow/lib/closing.tcl $(PNR_SETTINGS)/corners.tcl
+PNR_CLOSING = flow/lib/closing.tcl $(PNR_HOOKS) $(PNR_SETTINGS)/corners.tcl
 
 $(PNR_OUT)/7_clock.odb: $(PNR_OUT)/6_detail_place.odb flow/stages/cts.tcl flow/$(PNR_BLOCK)/clock.tcl \
         $(PNR_CLOSING) $(PNR_SETTINGS)/cts.tcl $(PNR_SDC)
@@ -132,7 +133,7 @@ clock_report: $(PNR_OUT)/final.odb
 	@tail -n 1 $(PNR_OUT)/logs/clock_report.log | grep -q '^clock_report: pass'
 
 trunk_report: $(PNR_OUT)/final.odb
-	LAYOUT=$(PNR_OUT)/final.odb LISTING=$(PNR_OUT)/reports/trunk_segments.rpt $(LAYPNR) -exit -no_splash \
+	LAYOUT=$(PNR_OUT)/final.odb LISTING=$(PNR_OUT)/reports/trunk_segments.rpt FLOW_HOOKS=$(PNR_HOOKS) $(LAYPNR) -exit -no_splash \
 	    -threads $(PNR_THREADS) -log $(PNR_OUT)/logs/trunk_report.log scripts/trunk_report.tcl > /dev/null
 	@sed -n '/^trunk_report:/,$$p' $(PNR_OUT)/logs/trunk_report.log
 	@tail -n 1 $(PNR_OUT)/logs/trunk_report.log | grep -q '^trunk_report: pass'

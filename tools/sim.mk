@@ -26,7 +26,7 @@ define sim_verdict
 	grep -q '^$(2)' $(1) || { echo "$(notdir $(basename $(1))): no '$(2)' line"; exit 1; }
 endef
 
-.PHONY: scan_shift reset_xcheck
+.PHONY: scan_shift reset_xcheck reset_xcheck_netlist
 
 # ----------------------------------------------------------------------
 # Scan shift through every chain of the last netlist
@@ -57,3 +57,17 @@ reset_xcheck: $(XCHECK_FILES) tests/reset_xcheck_tb.sv $(XCHECK_RECORDS)
 	$(SIM_RUN) --top reset_xcheck_tb -f $(XCHECK_FILES) tests/reset_xcheck_tb.sv \
 	    $(SIM_CELLS) $(SIM_MACROS) +records=$(XCHECK_RECORDS) > $(XCHECK_DIR)/reset_xcheck.log 2>&1; \
 	$(call sim_verdict,$(XCHECK_DIR)/reset_xcheck.log,RESET XCHECK PASS)
+
+# ----------------------------------------------------------------------
+# Four-state reset run of a netlist
+# ----------------------------------------------------------------------
+# Same testbench and records as the RTL run
+XCHECK_NETLIST     ?= $(EQ_NETLIST)
+XCHECK_NETLIST_DIR ?= build/$(SIM_TOP)/reset_xcheck_netlist
+
+reset_xcheck_netlist: $(XCHECK_NETLIST) tests/reset_xcheck_tb.sv $(XCHECK_RECORDS)
+	rm -rf $(XCHECK_NETLIST_DIR)
+	mkdir -p $(XCHECK_NETLIST_DIR)
+	$(SIM_RUN) --top reset_xcheck_tb tests/reset_xcheck_tb.sv $(XCHECK_NETLIST) \
+	    $(SIM_CELLS) $(SIM_MACROS) +records=$(XCHECK_RECORDS) > $(XCHECK_NETLIST_DIR)/reset_xcheck.log 2>&1; \
+	$(call sim_verdict,$(XCHECK_NETLIST_DIR)/reset_xcheck.log,RESET XCHECK PASS)
