@@ -13,6 +13,7 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "baldachin"}]
 source $root/flow/$block_name/setup.tcl
+source $root/$::env(FLOW_HOOKS)
 
 if {![info exists ::env(LAYOUT)] || ![file exists $::env(LAYOUT)]} {
     puts "trunk_report: FAIL, no layout (set LAYOUT to an .odb or .def)"
@@ -175,7 +176,7 @@ proc add_via_boxes {name via x y} {
         }
     }
 }
-set shapes [odb::dbWireShapeItr]
+set shapes [flow_wire_shapes]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
     set name [$net getName]
@@ -283,7 +284,7 @@ foreach net [lsort -dictionary -index 0 [lmap net $trunk {list [$net getName] $n
         lappend failures "trunk net $name has no wire"
         continue
     }
-    set shapes [odb::dbWireShapeItr]
+    set shapes [flow_wire_shapes]
     set shape [odb::dbShape]
     set pieces {}
     $shapes begin $wire

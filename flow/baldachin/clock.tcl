@@ -387,7 +387,7 @@ foreach inst $trunk_insts {
 foreach clock $cts(clocks) {
     foreach net $trunk_nets($clock) {
         assign_ndr -ndr $trunk_rule -net [$net getName]
-        set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
+        flow_net_layers [$net getName] $cts(trunk_layers)
     }
 }
 
@@ -397,7 +397,7 @@ foreach clock $cts(clocks) {
 
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $leaf_roots {$net getName}] -buf_list $cts(leaf_cells) \
-    -sink_clustering_size $cts(cluster_size) -max_skew $cts(leaf_skew) -apply_ndr none
+    -sink_clustering_size $cts(cluster_size) {*}[flow_cts_skew_options $cts(leaf_skew)] -apply_ndr none
 
 # ----------------------------------------------------------------------
 # Leaf buffers split at the pin channels
@@ -546,11 +546,11 @@ dict for {macro clock_pins} $macro_clock_pins {
         lassign [pin_location [lindex $clock_pins 0]] x y
         set best_slack $slack
         foreach cell $cts(trim_cells) {
-            begin_trial
+            flow_trial_begin
             insert_buffer -buffer_cell $cell -load_pins $loads -load_pins_on_diff_nets \
                 -buffer_name $name -net_name ${name}_net -location [list $x $y]
             set trimmed [get_property [lindex [find_timing_paths -path_delay max -to $readers] 0] slack]
-            end_trial -undo
+            flow_trial_undo
             if {$trimmed >= $cts(advance_margin) && $trimmed < $best_slack} {
                 set trim $cell
                 set best_slack $trimmed
@@ -592,6 +592,6 @@ foreach inst $trunk_insts {
 foreach clock $cts(clocks) {
     foreach net $trunk_nets($clock) {
         assign_ndr -ndr $trunk_rule -net [$net getName]
-        set_net_routing -layers $cts(trunk_layers) [get_nets [$net getName]]
+        flow_net_layers [$net getName] $cts(trunk_layers)
     }
 }

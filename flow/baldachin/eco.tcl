@@ -4,10 +4,10 @@
 
 set block [ord::get_db_block]
 lassign [split $flow(signal_layers) -] bottom top
-set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top \
-                    -droute_time_limit $eco(time_limit) -or_seed $route(seed)]
+set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route(seed) \
+                    {*}[flow_route_options $eco(time_limit)]]
 
-extract_parasitics -ext_model_file $corners(rules) -for_timing
+flow_extract $corners(rules)
 flow_report_scenes $report "Slack on the routed database"
 
 # ----------------------------------------------------------------------
@@ -51,11 +51,11 @@ foreach inst [$block getInsts] {
     set best ""
     set best_slack $slack
     foreach cell $cts(trim_cells) {
-        begin_trial
+        flow_trial_begin
         insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name $name \
             -net_name ${name}_net -location $location
         set trial [get_property [lindex [find_timing_paths -path_delay max -through $outputs] 0] slack]
-        end_trial -undo
+        flow_trial_undo
         if {$trial >= $eco(advance_margin) && $trial < $best_slack} {
             set best $cell
             set best_slack $trial
@@ -89,7 +89,7 @@ detailed_placement
 global_route -end_incremental
 if {[llength $balance] + [llength $trims] > 0} {
     detailed_route {*}$route_args
-    extract_parasitics -ext_model_file $corners(rules) -for_timing
+    flow_extract $corners(rules)
 }
 puts "eco: [llength $balance] buffers added to balance the clock trees"
 
@@ -107,13 +107,11 @@ foreach inst [$block getInsts] {
 set macros [get_cells $macros]
 foreach {scene mode role kit_corner} $corners(scenes) {
     set_scene $scene
-    set_path_margin -hold -to $macros $eco(macro_hold_margin)
+    flow_hold_path_margin $macros $eco(macro_hold_margin)
 }
 set_scene [lindex $corners(scenes) 0]
 
-repair_routed_timing -rounds $eco(rounds) -setup_margin $eco(setup_margin) -hold_margin $eco(hold_margin) \
-    -extract_args [list -ext_model_file $corners(rules)] -route_args $route_args \
-    -design_args [list -slew_margin $repair(slew_margin) -case_ports]
+flow_routed_repair $eco(rounds) $eco(setup_margin) $eco(hold_margin) $corners(rules) $route_args $repair(slew_margin)
 
 foreach {scene mode role kit_corner} $corners(scenes) {
     set_scene $scene
@@ -148,7 +146,7 @@ if {[llength $left] > 0} {
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args
-    extract_parasitics -ext_model_file $corners(rules) -for_timing
+    flow_extract $corners(rules)
 }
 puts "eco: $index hold ends given a delay cell of their own"
 
@@ -161,13 +159,12 @@ puts "eco: $index hold ends given a delay cell of their own"
 # or tapering it again, and the pieces are widened once more.
 for {set round 1} {$round <= $eco(trunk_rounds)} {incr round} {
     set widened [flow_untaper_trunks [split $route(trunk_layers) -]]
-    detailed_route -check_only -output_drc $flow(results)/reports/11_drc.rpt
-    set violations [detailed_route_num_drvs]
+    set violations [flow_route_check $flow(results)/reports/11_drc.rpt]
     puts "eco: trunk round $round, $widened tapered pieces widened to the rule, $violations router violations"
     if {$violations == 0} {
         break
     }
-    detailed_route {*}$route_args -first_nets [lmap net [flow_trunk_nets] {$net getName}]
+    detailed_route {*}$route_args {*}[flow_route_options $eco(time_limit) [lmap net [flow_trunk_nets] {$net getName}]]
 }
 
 check_antennas -report_file $flow(results)/reports/11_antennas.rpt

@@ -19,7 +19,7 @@ proc flow_define_scenes {} {
         define_scene $scene -mode $scene -liberty $libraries
     }
     set_scene [lindex $corners(scenes) 0]
-    set_extraction_rules_file $corners(rules)
+    flow_extraction_rules $corners(rules)
 }
 
 # The SDC of one scene, with the grade's globals for its mode and role.
@@ -110,10 +110,10 @@ proc flow_hold_repair {margin macro_margin} {
     set macros [get_cells $macros]
     foreach {scene mode role kit_corner} $corners(scenes) {
         set_scene $scene
-        set_path_margin -hold -to $macros $macro_margin
+        flow_hold_path_margin $macros $macro_margin
     }
     set_scene [lindex $corners(scenes) 0]
-    repair_timing -hold -hold_margin $margin
+    flow_hold_repair_command $margin
     foreach {scene mode role kit_corner} $corners(scenes) {
         set_scene $scene
         unset_path_exceptions -hold -to $macros
@@ -291,10 +291,10 @@ proc flow_balance_clocks {spread tolerance} {
                         dict set delays $cell [dict get $delay_of $cell]
                         continue
                     }
-                    begin_trial
+                    flow_trial_begin
                     insert_buffer -buffer_cell $cell -net $chain -buffer_name $name -net_name ${name}_net
                     set delay [expr {[lindex [flow_arrival_range $registers($inst)] 1] - $late}]
-                    end_trial -undo
+                    flow_trial_undo
                     dict set delays $cell $delay
                     if {$count > 0} {
                         dict set delay_of $cell $delay
@@ -319,7 +319,7 @@ proc flow_balance_clocks {spread tolerance} {
 
                 # Each new buffer goes between the entry and the buffer
                 # added before it, whose input net it then drives.
-                set buffer [insert_buffer -buffer_cell $best -net $chain -buffer_name $name -net_name ${name}_net]
+                set buffer [flow_insert_buffer_on_net $best $chain $name]
                 lappend added $buffer
                 set chain [[$buffer findITerm A] getNet]
                 lassign [flow_arrival_range $sinks($inst)] early

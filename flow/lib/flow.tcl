@@ -24,6 +24,12 @@ proc flow_begin {stage} {
     file mkdir $flow(results)/reports
     set_thread_count $flow(threads)
 
+    # Commands of the place-and-route tool outside OpenROAD's set
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        error "flow: FLOW_HOOKS names no file of the tool's own commands"
+    }
+    uplevel #0 [list source $root/$::env(FLOW_HOOKS)]
+
     read_lef $flow(tech_lef)
     read_lef $flow(cell_lef)
     foreach lef $flow(macro_lefs) {

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 flow_define_scenes
 read_guides $flow(results)/9_global_route.guide
 foreach net [flow_trunk_nets] {
-    set_net_routing -layers $route(trunk_layers) [get_nets [$net getName]]
+    flow_net_layers [$net getName] $route(trunk_layers)
 }
 set report $flow(results)/reports/10_detail_route.rpt
 file delete $report
@@ -24,8 +24,8 @@ file delete $report
 lassign [split $flow(signal_layers) -] bottom top
 detailed_route -output_drc $flow(results)/reports/10_drc.rpt \
     -bottom_routing_layer $bottom -top_routing_layer $top \
-    -first_nets [lmap net [flow_trunk_nets] {$net getName}] \
-    -droute_end_iter $route(end_iteration) -droute_time_limit $route(time_limit) \
+    {*}[flow_route_options $route(time_limit) [lmap net [flow_trunk_nets] {$net getName}]] \
+    -droute_end_iter $route(end_iteration) \
     -or_seed $route(seed) -verbose 1
 set violations [detailed_route_num_drvs]
 
@@ -34,8 +34,8 @@ set violations [detailed_route_num_drvs]
 # ----------------------------------------------------------------------
 
 set antennas [check_antennas -report_file $flow(results)/reports/10_antennas.rpt]
-set wiring [check_wiring]
-extract_parasitics -ext_model_file $corners(rules) -for_timing
+set wiring [flow_check_wiring]
+flow_extract $corners(rules)
 flow_report_scenes $report "Slack on the extracted routes"
 set channel [open $report a]
 puts $channel [format "\nRouter violations %d, antenna violations %d, wiring faults %d" $violations $antennas $wiring]

@@ -9,7 +9,7 @@ flow_open 10_detail_route
 set ::clock_tree_built 1
 flow_define_scenes
 foreach net [flow_trunk_nets] {
-    set_net_routing -layers $route(trunk_layers) [get_nets [$net getName]]
+    flow_net_layers [$net getName] $route(trunk_layers)
 }
 set report $flow(results)/reports/11_eco.rpt
 file delete $report

@@ -34,10 +34,10 @@ write_verilog -include_pwr_gnd $flow(results)/final_pg.v
 # ----------------------------------------------------------------------
 
 drt::check_drc -output_file $flow(results)/reports/final_drc.rpt
-set wiring [check_wiring]
+set wiring [flow_check_wiring]
 set antennas [check_antennas -report_file $flow(results)/reports/final_antennas.rpt]
 set routed [design_is_routed]
-extract_parasitics -ext_model_file $corners(rules) -for_timing
+flow_extract $corners(rules)
 flow_report_scenes $report "Slack of the final database"
 
 set markers 0

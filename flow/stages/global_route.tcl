@@ -20,7 +20,7 @@ foreach {layer share} $route(adjustments) {
     set_global_routing_layer_adjustment $layer $share
 }
 foreach net [flow_trunk_nets] {
-    set_net_routing -layers $route(trunk_layers) [get_nets [$net getName]]
+    flow_net_layers [$net getName] $route(trunk_layers)
 }
 
 # ----------------------------------------------------------------------

@@ -6,6 +6,7 @@ set block  $::env(FLOW_BLOCK)
 set out    $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
 source $::env(FLOW_ROOT)/flow/$block/setup.tcl
+source $::env(FLOW_ROOT)/$::env(FLOW_HOOKS)
 if {[info exists ::env(FLOW_SDC)]} {
     set flow(sdc) $::env(FLOW_SDC)
 }
@@ -50,7 +51,7 @@ file mkdir $out/logs
 # The rules hold one model, so every corner gets the same resistance
 # and capacitance.
 set spef $out/${block}_$corner.spef
-set_extraction_rules_file $corners(rules)
+flow_extraction_rules $corners(rules)
 extract_parasitics {*}$::env(HANDOFF_EXTRACT_ARGS)
 write_spef $spef
 read_spef $spef

@@ -67,7 +67,12 @@ report_checks -path_delay max -through $read_data -group_path_count 1 {*}$fields
 # Register to register within a pattern, ending on data pins, so the scan
 # hops between the registers stay out.
 foreach {title pattern} [list "ACS unit paths" $timing(acs_pattern) "ACS metric loop paths" $timing(acs_loop)] {
-    set registers [get_cells -filter "is_sequential == true" $pattern]
+    set registers {}
+    foreach register [all_registers -cells] {
+        if {[string match $pattern [get_full_name $register]]} {
+            lappend registers $register
+        }
+    }
     set data [get_pins -of_objects $registers -filter "name == D"]
     if {[llength $data] == 0} {
         error "timing: no registers match $pattern"
