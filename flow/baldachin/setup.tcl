@@ -82,8 +82,10 @@ set pins(east_span)              600.0
 # Scan
 # ----------------------------------------------------------------------
 
-set scan(swap)                   {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbp_1 \
-                                  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2}
+set scan(swap)                   {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                                  sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+# A register with Q and Q_N whose Q_N drives nothing takes the Q-only cell
+set scan(q_only)                 {sg13g2_dfrbp_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_2 sg13g2_sdfrbpq_2}
 set scan(chains)                 16
 set scan(chain_clocks)           {clk_fe 4 clk_core 12}
 set scan(enable)                 scan_en

@@ -18,6 +18,14 @@ foreach {plain scan_cell} $scan(swap) {
         error "scan_swap: no cell $scan_cell"
     }
 }
+# Registers with Q and Q_N take the Q-only scan cell where Q_N drives
+# nothing: the kit's Q-only scan cell is 1.44 um narrower at size 1.
+foreach {plain scan_cell} $scan(q_only) {
+    set q_only_master($plain) [$db findMaster $scan_cell]
+    if {$q_only_master($plain) eq "NULL"} {
+        error "scan_swap: no cell $scan_cell"
+    }
+}
 
 set enable_port [$block findBTerm $scan(enable)]
 if {$enable_port eq "NULL"} {
@@ -30,6 +38,7 @@ if {$enable_net eq "NULL"} {
 }
 
 set swapped 0
+set by_master {}
 set added_area 0.0
 set left_alone {}
 foreach inst [$block getInsts] {
@@ -52,11 +61,20 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] $net
         }
     }
+    set new_master $scan_master($master_name)
+    if {[info exists q_only_master($master_name)] && ![dict exists $connections Q_N]} {
+        set new_master $q_only_master($master_name)
+    }
+    dict incr by_master [$new_master getName]
 
     odb::dbInst_destroy $inst
-    set scan_inst [odb::dbInst_create $block $scan_master($master_name) $name]
+    set scan_inst [odb::dbInst_create $block $new_master $name]
     foreach {pin net} $connections {
-        [$scan_inst findITerm $pin] connect $net
+        set iterm [$scan_inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "scan_swap: [$new_master getName] has no pin $pin for $name"
+        }
+        $iterm connect $net
     }
     [$scan_inst findITerm SCE] connect $enable_net
     if {$region ne "NULL"} {
@@ -66,7 +84,6 @@ foreach inst [$block getInsts] {
         $group addInst $scan_inst
     }
 
-    set new_master $scan_master($master_name)
     set added_area [expr {$added_area + [to_um [$new_master getWidth]] * [to_um [$new_master getHeight]] \
                                       - [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
     incr swapped
@@ -82,6 +99,9 @@ set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
 
 puts [format "scan_swap: %d registers swapped, %.3f mm2 added" $swapped [expr {$added_area / 1e6}]]
 puts [format "scan_swap: utilization now %.1f %%" [expr {100 * $cell_area / $core_area}]]
+dict for {master_name count} $by_master {
+    puts "scan_swap: $count to $master_name"
+}
 dict for {master_name count} $left_alone {
     puts "scan_swap: left alone $count of $master_name"
 }
