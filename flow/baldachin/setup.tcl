@@ -122,8 +122,18 @@ set place(padding_sites)         0
 # Cells that join a two-port pin channel when they drive only its wrapper
 set flow(wrapper_cells)          {sg13g2_tielo sg13g2_tiehi sg13g2_buf_* sg13g2_inv_*}
 set place(free_ports)            {scan_en test_mode}
-# Gap between a tie cell and its one load, in um
+# Gap between a tie cell and its one load before the global placement,
+# in um; after it, ties are shared by place (flow/lib/ties.tcl).
 set place(tie_separation)        1.0
+set place(tie_cells)             {sg13g2_tielo sg13g2_tiehi}
+set place(tie_span_cell)         sg13g2_sdfrbpq_1
+# Widest tie group, as a half-perimeter in um. Should a repair ever time
+# a tie net as a signal (design review P6), the kit's weakest buffer
+# (sg13g2_buf_1) reaches 0.9 ns, the slew limit less the repair margin,
+# at 142 fF at the slow corner. Eight reset pins take 39 fF, which leaves
+# 567 um of Metal3 at 0.18 fF/um, and a net of eight pins needs at most
+# about twice its half-perimeter of wire.
+set place(tie_span_max)          280.0
 
 # ----------------------------------------------------------------------
 # Corners of the later stages
