@@ -70,7 +70,7 @@ $(PNR_OUT)/2_scan_swap.odb: $(PNR_OUT)/1_floorplan.odb flow/stages/scan_swap.tcl
 $(PNR_OUT)/3_grid.odb: $(PNR_OUT)/2_scan_swap.odb flow/stages/grid.tcl $(PNR_SETTINGS)/grid.tcl
 	$(call pnr_stage,grid,3_grid)
 
-$(PNR_OUT)/4_global_place.odb: $(PNR_OUT)/3_grid.odb flow/stages/global_place.tcl \
+$(PNR_OUT)/4_global_place.odb: $(PNR_OUT)/3_grid.odb flow/stages/global_place.tcl flow/lib/ties.tcl flow/lib/trees.tcl \
         $(PNR_SETTINGS)/place.tcl $(PNR_SDC)
 	$(call pnr_stage,global_place,4_global_place)
 
