@@ -134,6 +134,11 @@ set place(tie_span_cell)         sg13g2_sdfrbpq_1
 # 567 um of Metal3 at 0.18 fF/um, and a net of eight pins needs at most
 # about twice its half-perimeter of wire.
 set place(tie_span_max)          280.0
+# Fanout trees of this many sinks or more are rebuilt by place
+set place(repeater_cells)        {sg13g2_buf_* sg13g2_inv_*}
+set place(tree_min_sinks)        2000
+set place(tree_cells)            {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set place(tree_inverter)         sg13g2_inv_2
 
 # ----------------------------------------------------------------------
 # Corners of the later stages

@@ -109,3 +109,189 @@ proc flow_group_span {fanout count} {
     set area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
     return [expr {2.0 * sqrt($fanout * $area / max($count, 1))}]
 }
+
+# ----------------------------------------------------------------------
+# Fanout trees
+# ----------------------------------------------------------------------
+
+proc is_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    foreach pattern $::place(repeater_cells) {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc repeater_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Sinks of the repeater tree on net, as {iterm inverted}, and the tree's
+# repeaters, or an empty result where the tree reaches a port, a fixed or
+# dont_touch cell, or a net under dont_touch.
+proc repeater_tree {net} {
+    set sinks {}
+    set repeaters {}
+    set stack [list [list $net 0]]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] net inverted
+        set stack [lrange $stack 0 end-1]
+        if {[$net isDoNotTouch] || ([llength $repeaters] && [llength [$net getBTerms]])} {
+            return {}
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] && ![$inst isDoNotTouch] && ![$inst isFixed]} {
+                set output [repeater_output $inst]
+                if {$output eq "" || [$output getNet] eq "NULL"} {
+                    return {}
+                }
+                lappend repeaters $inst
+                set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+                lappend stack [list [$output getNet] [expr {$inverted ^ $flip}]]
+            } else {
+                lappend sinks [list $iterm $inverted]
+            }
+        }
+    }
+    return [list $sinks $repeaters]
+}
+
+# Rebuilds every repeater tree with at least min_sinks sinks as a tree of
+# buffers, fanout at most fanout, grouped by place level by level. The
+# span of a level is that of the level below times the square root of
+# the fanout, since each level's groups cover fanout times the area.
+# Sinks that the old tree inverted hang on one inverter at the root.
+proc flow_rebuild_fanout_trees {min_sinks fanout cells} {
+    set block [ord::get_db_block]
+    set roots {}
+    foreach inst [$block getInsts] {
+        if {![is_repeater $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![is_repeater $driver]} {
+                dict set roots [$net getName] $net
+            }
+        }
+    }
+
+    set rebuilt {}
+    set index 0
+    dict for {name net} $roots {
+        set tree [repeater_tree $net]
+        if {$tree eq "" || [llength [lindex $tree 0]] < $min_sinks} {
+            continue
+        }
+        lassign $tree sinks repeaters
+
+        # The old tree goes, with its inner nets
+        set inner {}
+        foreach inst $repeaters {
+            set output [repeater_output $inst]
+            lappend inner [$output getNet]
+            odb::dbInst_destroy $inst
+        }
+        foreach sink $sinks {
+            [lindex $sink 0] disconnect
+        }
+        foreach old $inner {
+            odb::dbNet_destroy $old
+        }
+
+        set removed [llength $repeaters]
+        set added 0
+        foreach polarity {0 1} {
+            set items {}
+            foreach sink $sinks {
+                if {[lindex $sink 1] == $polarity} {
+                    lassign [pin_xy [lindex $sink 0]] x y
+                    lappend items [list $x $y [lindex $sink 0]]
+                }
+            }
+            if {![llength $items]} {
+                continue
+            }
+            set top $net
+            if {$polarity} {
+                set top [flow_tree_cell $block $::place(tree_inverter) $net [lindex $items 0] index]
+                incr added
+            }
+            set span [flow_group_span $fanout [llength $items]]
+            set level 0
+            while {[llength $items] > $fanout} {
+                set cell [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
+                set next {}
+                foreach group [flow_group_by_place $items $fanout [to_dbu $span]] {
+                    set sx 0
+                    set sy 0
+                    foreach i $group {
+                        lassign [lindex $items $i] x y
+                        incr sx $x
+                        incr sy $y
+                    }
+                    set n [llength $group]
+                    set centre [list [expr {$sx / $n}] [expr {$sy / $n}]]
+                    set buffer_net [flow_tree_cell $block $cell "" $centre index]
+                    foreach i $group {
+                        [lindex $items $i 2] connect $buffer_net
+                    }
+                    set input [[$block findInst $::flow_tree_last] findITerm A]
+                    lappend next [list {*}$centre $input]
+                    incr added
+                }
+                set items $next
+                set span [expr {$span * sqrt($fanout)}]
+                incr level
+            }
+            foreach item $items {
+                [lindex $item 2] connect $top
+            }
+        }
+        lappend rebuilt [list $name [llength $sinks] $removed $added]
+    }
+    return $rebuilt
+}
+
+# Creates a repeater at place, driving a new net; input_net, if given,
+# drives its input. Returns the new net.
+proc flow_tree_cell {block master input_net place index_name} {
+    upvar $index_name index
+    set inst_name fanout_tree_$index
+    incr index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $inst_name]
+    set net [odb::dbNet_create $block ${inst_name}_net]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        } elseif {[$iterm isInputSignal] && $input_net ne ""} {
+            $iterm connect $input_net
+        }
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {int([lindex $place 0] - $width / 2)}] [expr {int([lindex $place 1] - $height / 2)}]
+    $inst setPlacementStatus PLACED
+    set ::flow_tree_last $inst_name
+    return $net
+}
