@@ -77,7 +77,7 @@ $(PNR_OUT)/4_global_place.odb: $(PNR_OUT)/3_grid.odb flow/stages/global_place.tc
 $(PNR_OUT)/5_scan_stitch.odb: $(PNR_OUT)/4_global_place.odb flow/stages/scan_stitch.tcl $(PNR_SETTINGS)/scan.tcl
 	$(call pnr_stage,scan_stitch,5_scan_stitch)
 
-$(PNR_OUT)/6_detail_place.odb: $(PNR_OUT)/5_scan_stitch.odb flow/stages/detail_place.tcl \
+$(PNR_OUT)/6_detail_place.odb: $(PNR_OUT)/5_scan_stitch.odb flow/stages/detail_place.tcl flow/lib/trees.tcl \
         $(PNR_SETTINGS)/place.tcl $(PNR_SDC)
 	$(call pnr_stage,detail_place,6_detail_place)
 
