@@ -190,6 +190,13 @@ set repair(setup_margin)         0.0
 set repair(hold_margin)          0.03
 set repair(slew_margin)          10
 set repair(macro_hold_margin)    0.07
+# Scan data pins short of hold by more than a buf_1 (0.06 ns at the fast
+# corner) take a delay cell: name, least fast delay and most slow delay
+# in ns, from the kit's Liberty at 1 fF and 0.1 ns input slew.
+set repair(scan_data_pin)        SCD
+set repair(scan_hold_floor)      0.06
+set repair(scan_hold_cells)      {sg13g2_dlygate4sd2_1 0.14 0.34
+                                  sg13g2_dlygate4sd3_1 0.27 0.61}
 
 # ----------------------------------------------------------------------
 # Routing

@@ -113,12 +113,65 @@ proc flow_hold_repair {margin macro_margin} {
         flow_hold_path_margin $macros $macro_margin
     }
     set_scene [lindex $corners(scenes) 0]
+    flow_scan_hold $margin
     flow_hold_repair_command $margin
     foreach {scene mode role kit_corner} $corners(scenes) {
         set_scene $scene
         unset_path_exceptions -hold -to $macros
     }
     set_scene [lindex $corners(scenes) 0]
+}
+
+# Scan data pins that miss hold by more than one small buffer gives get
+# one delay cell each, which costs less area per picosecond than the
+# buffer chains of the general repair (two or three in a row on shift
+# paths). Shift setup has the 40 ns period to spare, and a pin whose
+# setup slack could not take the cell at the slow corner is left to the
+# general repair.
+proc flow_scan_hold {margin} {
+    global corners repair
+    set need {}
+    foreach {scene mode role kit_corner} $corners(scenes) {
+        if {$role ne "fast"} {
+            continue
+        }
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+                          -endpoint_path_count 1 -scene $scene] {
+            set pin [get_full_name [get_property $path endpoint]]
+            if {![string match */$repair(scan_data_pin) $pin]} {
+                continue
+            }
+            set short [expr {$margin - [get_property $path slack]}]
+            if {![dict exists $need $pin] || [dict get $need $pin] < $short} {
+                dict set need $pin $short
+            }
+        }
+    }
+
+    set added 0
+    dict for {pin short} $need {
+        if {$short <= $repair(scan_hold_floor)} {
+            continue
+        }
+        set cell ""
+        foreach {candidate fast_delay slow_delay} $repair(scan_hold_cells) {
+            set cell $candidate
+            set cell_slow $slow_delay
+            if {$fast_delay >= $short} {
+                break
+            }
+        }
+        set setup [find_timing_paths -path_delay max -to [get_pins $pin] -scene [lindex $corners(scenes) 0]]
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < 2 * $cell_slow} {
+            continue
+        }
+        lassign [pin_xy [sta::sta_to_db_pin [get_pins $pin]]] x y
+        set name scan_hold_${::flow_stage}_$added
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net \
+            -location [list [to_um $x] [to_um $y]]
+        incr added
+    }
+    puts "hold: $added scan data pins given a delay cell, [dict size $need] under the margin"
 }
 
 # Nets that carry the clock trunk rule.

@@ -175,6 +175,17 @@ proc ports_matching {pattern} {
     return [lsort -dictionary $found]
 }
 
+# A pin's place, or its cell's centre where the pin has no shape
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
 proc is_register {inst} {
     set master [$inst getMaster]
     return [expr {![$master isBlock] && [$master isSequential]}]
