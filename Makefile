@@ -54,7 +54,7 @@ doc/images/baldachin_layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 # ----------------------------------------------------------------------
 # Landing checks (the README's test command is `make ci`)
 # ----------------------------------------------------------------------
-CI_STEPS ?= function flow equivalence scan_shift reset_xcheck early floorplan slack clocks trunks breakdown
+CI_STEPS ?= function flow equivalence scan_shift reset_xcheck reset_xcheck_netlist early floorplan slack clocks trunks breakdown
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
@@ -75,6 +75,9 @@ ci-scan_shift:
 
 ci-reset_xcheck:
 	$(MAKE) reset_xcheck
+
+ci-reset_xcheck_netlist:
+	$(MAKE) reset_xcheck_netlist
 
 ci-early:
 	$(MAKE) early

@@ -51,6 +51,7 @@ PURPOSES = [
     (re.compile(r"^remap\d+$"), "logic rebuilt for timing"),
     (re.compile(r"^(input|output)\d+$"), "port buffer"),
     (re.compile(r"^fanout\d+$"), "fanout repair"),
+    (re.compile(r"^fanout_tree_\d+$"), "fanout tree by place"),
     (re.compile(r"^load_slew\d+$"), "slew repair"),
     (re.compile(r"^(wire|max_length|max_cap)\d+$"), "wire repair"),
     (re.compile(r"^hold\d+$"), "hold repair"),
