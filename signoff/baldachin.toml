@@ -177,6 +177,20 @@ from_ns  = "mix_from_ns"
 to_ns    = "mix_to_ns"
 
 # ----------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------
+# Release 1.1 recovers cell area without giving up workload power
+# (release 1.0: 2,061,700 um2 and 132.68 mW). The routed netlist's
+# instance count, at most 115,000, is gated by make breakdown.
+[[goal]]
+figure = "cell_area_um2"
+max    = 1950000
+
+[[goal]]
+figure = "power_mw"
+max    = 132.68
+
+# ----------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------
 # The kit's extra rules run on one core and take over an hour on this
