@@ -199,9 +199,19 @@ def check_outline(report, design, library, floorplan):
                for c in design.components.values())
     utilization = area / (width * height)
     target = float(floorplan["utilization"])
-    report.check(abs(utilization - target) <= 0.015,
-                 "starting utilization %.1f %% (target %.0f %%, cells and macros over a core of %.1f x %.1f um)"
-                 % (100 * utilization, 100 * target, width, height))
+    frozen = [float(v) for v in floorplan.get("core_size", "").split()]
+    if frozen:
+        # The outline is frozen, so it sets the utilization: the cells may
+        # take less than the outline was sized for, never more.
+        report.check(abs(width - frozen[0]) < 0.01 and abs(height - frozen[1]) < 0.01,
+                     "core %.2f x %.2f um (frozen outline %.2f x %.2f um)" % (width, height, *frozen))
+        report.check(utilization <= target + 0.015,
+                     "starting utilization %.1f %% (outline sized for %.0f %%, cells and macros over the core)"
+                     % (100 * utilization, 100 * target))
+    else:
+        report.check(abs(utilization - target) <= 0.015,
+                     "starting utilization %.1f %% (target %.0f %%, cells and macros over a core of %.1f x %.1f um)"
+                     % (100 * utilization, 100 * target, width, height))
     aspect = width / height
     report.check(abs(aspect / float(floorplan["aspect_ratio"]) - 1) <= 0.01,
                  "core aspect ratio %.3f (target %s)" % (aspect, floorplan["aspect_ratio"]))
