@@ -12,7 +12,8 @@ Baldachin-MPiA design review
 The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through the requirements and the plan. A second
 set of cases (S1 to S6) was read from the plan later, and the project added
-its own (P1 to P14) while writing the specification and closing the layout.
+its own (P1 to P19) while writing the specification, closing the layout and
+recovering its area.
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. Test names are runs of the top-level testbench.
 
@@ -93,8 +94,29 @@ P12  minor     the router tapered trunk pieces to the        the ECO stage write
                or meets a supply via stack                   any spacing fault
 P13  major     later repairs saw scan_en as a constant, so   every design repair frees scan_en and         sign-off electrical
                its tree from placement reached 1.15 ns       test_mode, then reads the constraints again   check, run r08
-P14  minor     one tie cell per constant input gives 11,826  left as it is; listed as area to recover      README
-               of about 130,000 placed cells
+P14  minor     one tie cell per constant input gives 11,826  ties are shared by place after the global    cell breakdown, sign-off
+               of about 130,000 placed cells                 placement, at most 8 loads within a box from  electrical check, scan shift
+                                                             the loads' density (at most 280 um); macro    and equivalence of the routed
+                                                             pin groups within 53 um and dont_touch        netlist, run r09
+P15  major     the scan swap turned every Q-only register    the Q-only scan cell where Q_N drives         cell breakdown, sign-off
+               into the scan cell with Q and Q_N, whose Q_N  nothing (sg13g2_sdfrbpq); chain hold and      slack, scan shift, run r09
+               no net used (14,707 cells, about 0.08 mm2)    SRAM input paths timed again
+P16  major     hold repair also padded ends that met the     only ends under the margin are repaired;      cell breakdown, sign-off
+               margin, 1,366 buffers on the global route of  scan data pins short by more than a buffer    hold, run r09
+               release 1.0 (2,020 for 29 missed ends in a    take one delay cell
+               trial)
+P17  major     the placer's timing repair built the core     trees of 2,000 sinks or more are rebuilt at   cell breakdown, sign-off
+               reset and scan_en trees from weak buffers in  the fanout limit by place ahead of the        slack and electrical
+               long chains (25 levels of sg13g2_buf_1 on     placement repair                              checks, run r09
+               the reset; 2,415 cells where 2,101 serve
+               scan_en)
+P18  major     the flow scripts used 37 commands and         they live in the tool bindings as flow_*      same routed DEF with and
+               options of the place-and-route tool that      procedures, which the flow calls              without the hooks (run r09,
+               OpenROAD lacks, outside the tool bindings                                                   trial t5)
+P19  minor     the release 1.0 record gave shift setup       the record names each figure's check, mode    run record r08
+               +3.539 ns in its sign-off table and +1.887    and corner: the first is register setup,
+               ns as sign-off's shift setup in its           the second the recovery check, which the
+               read-back table                               mode's setup figure includes
 ===  ========  ============================================  ============================================  ===========================
 
 The crossing FIFO's reset handshake assumes that ``clk_core`` runs while

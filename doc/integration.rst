@@ -22,7 +22,7 @@ off, its open items and their figures stand in ``signoff/pending``.
 ``make handoff`` builds the views below from the flow's routed database
 (``build/baldachin/flow/final.odb``) and its GDS, into
 ``build/baldachin/handoff/``. Each view is written in a session of its own,
-and ``tools/README.rst`` names the tool that runs each step. Run r08 built
+and ``tools/README.rst`` names the tool that runs each step. Run r09 built
 them from its signed-off layout.
 
 ========================  ===============================  ==================================================
@@ -120,30 +120,28 @@ slow corner with the grade's late derate, from the propagated arrival at
 every sink, the SRAM clock pins included. Insertion is the latest arrival
 and skew the spread. The SRAM clock pins are clocked ahead of the
 registers that take their read data, so the spread over every sink is
-wider than over registers alone. The figures of run r08 are given below.
+wider than over registers alone. The figures of run r09 are given below.
 
 ========================================================  ==================  =========
-Figure                                                    Run r08             Limit
+Figure                                                    Run r09             Limit
 ========================================================  ==================  =========
 ``clk_core`` sinks                                        11,216
 ``clk_core`` SRAM clock pins among the sinks              18
-``clk_core`` insertion delay                              2.049 ns            3.0 ns
-``clk_core`` earliest arrival                             1.606 ns
-``clk_core`` skew over every sink                         0.442 ns            0.6 ns
-``clk_core`` skew over registers alone                    0.355 ns
+``clk_core`` insertion delay                              2.057 ns            3.0 ns
+``clk_core`` earliest arrival                             1.535 ns
+``clk_core`` skew over every sink                         0.523 ns            0.6 ns
+``clk_core`` skew over registers alone                    0.360 ns
 ``clk_fe`` sinks                                          3,509
-``clk_fe`` insertion delay                                1.306 ns            2.7 ns
-``clk_fe`` earliest arrival                               1.212 ns
-``clk_fe`` skew over every sink                           0.094 ns            0.6 ns
-trunk segments on Metal4 and Metal5 at double width       160 of 160          all
-least trunk spacing to another net                        0.495 um            0.42 um
+``clk_fe`` insertion delay                                1.393 ns            2.7 ns
+``clk_fe`` earliest arrival                               1.176 ns
+``clk_fe`` skew over every sink                           0.217 ns            0.6 ns
+trunk segments on Metal4 and Metal5 at double width       176 of 176          all
+least trunk spacing to another net                        0.446 um            0.42 um
 ========================================================  ==================  =========
 
-The ``clk_core`` skew and the four trunk segments at minimum width (router
-jogs on Metal5) are open items in ``signoff/pending``. The timing models
-carry the clock tree delays of the kit's corners without the grade's
-derate (section 3.3), so a chip that balances its trees against the block
-must take the insertion delay from this table.
+The timing models carry the clock tree delays of the kit's corners
+without the grade's derate (section 3.3), so a chip that balances its
+trees against the block must take the insertion delay from this table.
 
 3.2 Port budgets
 ----------------
@@ -331,14 +329,14 @@ The block's static IR drop is judged from these feed points alone, against
 chip's own drop down to its TopMetal2 straps adds to it, so the chip's
 IR-drop budget must leave 3% on each rail to the block. If the chip moves
 its straps, narrows them or leaves some out, the feed points change and the
-block's IR drop must be judged again. The figures of run r08 are given below.
+block's IR drop must be judged again. The figures of run r09 are given below.
 
 ==========================================  ==============================  ===============
-Figure                                      Run r08                         Limit
+Figure                                      Run r09                         Limit
 ==========================================  ==============================  ===============
-static IR drop, VDD                         0.134 %                         3%
-static IR drop, VSS                         0.136 %                         3%
-power in the testbench workload             132.7 mW
+static IR drop, VDD                         0.145 %                         3%
+static IR drop, VSS                         0.115 %                         3%
+power in the testbench workload             129.4 mW
 ==========================================  ==============================  ===============
 
 5.3 TopMetal1 and TopMetal2 over the block

@@ -87,7 +87,9 @@ Check                           Result
 ==============================  ========================================================
 setup, func, slow               +0.071 ns, line-store read path (A_DOUT to read_data_q)
 setup, func, typical / fast     +1.747 ns / +2.435 ns
-setup, shift, slow              +3.539 ns
+setup, shift, slow              +3.539 ns register to register (``setup/shift`` item);
+                                +1.887 ns recovery, rst_core_n to RESET_B
+                                (``recovery/shift`` item); shift_aged the same
 hold, func, fast                +0.098 ns fresh, +0.081 ns with aged capture clocks
 hold, shift, fast               +0.098 ns fresh, +0.081 ns with aged capture clocks
 data slew, slow                 0.950 ns worst (limit 1.0), 0 pins over
@@ -154,6 +156,12 @@ The hand-off views read back with these differences to sign-off:
     func   hold          0.098  fast_1p32V_m40C         0.072  fast_1p32V_m40C         -0.027
     shift  setup         1.887  slow_1p08V_125C         1.981  slow_1p08V_125C         +0.095
     shift  hold          0.098  fast_1p32V_m40C         0.072  fast_1p32V_m40C         -0.027
+
+Sign-off's shift setup figure (``setup_slack_shift_slow_1p08V_125C_ns``)
+is the worst of the setup and recovery checks of mode shift at the slow
+corner, so it is the recovery check's +1.887 ns, and the +3.539 ns of the
+table above is the register-to-register setup check of the same mode and
+corner. Both come from the sign-off report of this run.
 
 The read-back SDC of each mode carries the slow corner's derates, so its
 fast-corner hold is nearer sign-off's aged figure (0.081 ns). The three
