@@ -329,5 +329,10 @@ grade's derates. 72 scorer registers still rest on random simulation in
 the logic check, as in release 1.0. The planted tie faults ran on a trial
 netlist (t4), not on the release netlist.
 
+The landing checks (``.ci/run``, which calls ``make ci``) then ran on a
+fresh clone of commit 0b04ed4 with an empty home and build folder: all 12
+steps passed in 841 seconds, the netlist reset run and the cell breakdown
+among them, on a routed DEF equal to the release layout byte for byte.
+
 Release 1.1 is made from commit ac0abcb (tag ``v1.1``); release 1.0 stays
 at commit aa24a76 (tag ``v1.0``).
