@@ -13,7 +13,8 @@ The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through the requirements and the plan. A second
 set of cases (S1 to S6) was read from the plan later, and the project added
 its own (P1 to P19) while writing the specification, closing the layout and
-recovering its area.
+recovering its area, and P20 to P24 with the first ECO after release
+(release 1.2).
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. Test names are runs of the top-level testbench.
 
@@ -117,14 +118,19 @@ P19  minor     the release 1.0 record gave shift setup       the record names ea
                +3.539 ns in its sign-off table and +1.887    and corner: the first is register setup,
                ns as sign-off's shift setup in its           the second the recovery check, which the
                read-back table                               mode's setup figure includes
+P20  critical  rst_fe_n pulsed while clk_core is stopped:    a four-phase handshake: the request stays     test=reset_fe (its
+               the write side restarts on the hold level     high until the hold is seen high, and the     clk_core-stopped cases),
+               from before the reset, and the core later     hold's synchronizer resets low (ECO 1,        gate-level run of the ECO
+               reads stale entries (release 1.1)             release 1.2)                                  netlist, run r10
+P21  minor     the interface specification had st_ready      the rise is counted from the clk_fe edge at   test=reset_fe,
+               rise three clk_core edges after "the write    which the write side starts, one before the   test=reset_core, run r10
+               side runs", which a bench read as the edge    first record written
+               of the first record written, one edge late
 ===  ========  ============================================  ============================================  ===========================
 
-The crossing FIFO's reset handshake assumes that ``clk_core`` runs while
-``rst_fe_n`` is asserted, because the core must sample the write side's
-reset indication. A pulse on ``rst_fe_n`` with ``clk_core`` stopped lets the
-write side restart without the core's acknowledgement (70 stale reads in a
-directed simulation). The integration notes state the condition, and no
-testbench stops ``clk_core``.
+The crossing FIFO's reset handshake of releases 1.0 and 1.1 assumed that
+``clk_core`` runs while ``rst_fe_n`` is asserted (row P20). Release 1.2
+removes the condition by an ECO on the routed database of release 1.1.
 
 2 Cases worked without a fault
 ==============================

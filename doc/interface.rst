@@ -219,7 +219,7 @@ pipeline and pending echoes give no point. ``pt_valid`` falls at the
 assertion, so a point that is offered then is not transferred.
 
 After the release the core clears all 12 line-store macros to empty words
-(512 cycles). The write side runs again from the 10th or 11th rising edge
+(512 cycles). The write side runs again from the 12th or 13th rising edge
 of ``clk_fe`` after the release, depending on the phase of the two clocks,
 and the record offered at that edge is the first that is written. Records
 written before the clear is done wait in the crossing FIFO, and records
@@ -249,22 +249,67 @@ output FIFO goes on sending points under the normal handshake, so
 ``pt_valid`` is not forced low and the point port is unaffected in the
 first cycle after the release.
 
-The write side runs again only once the core has acknowledged the reset.
-The first record written is the one offered at the 8th or 9th rising
-edge of ``clk_fe`` after the release, depending on the phase of the two
-clocks, and it carries a gap. ``st_ready`` rises three rising
-``clk_core`` edges after the write side runs. ``clk_core`` must run while
-``rst_fe_n`` is asserted, because the acknowledgement is sampled on it
-(integration notes, section 4).
+The write side runs again only after a full request and acknowledgement
+with the core. Its reset indication is raised by the reset and stays high
+until the write side has seen the core's hold high, and the write side
+runs once it has then seen the hold low. The core holds while it sees the
+indication high and leaves the hold one cycle after it sees it low. The
+first record written is the one offered at the 10th or 11th rising edge of
+``clk_fe`` after the release, depending on the phase of the two clocks,
+and it carries a gap. The write side starts to run at the ``clk_fe`` edge
+before that one, and ``st_ready`` rises at the third rising ``clk_core``
+edge after that start, which is the first or second rising ``clk_core``
+edge after the edge at which the first record is written.
 
-6.3 A record in the first cycle after a release
+6.3 A clock stopped during a reset
+----------------------------------
+
+Either reset may be asserted and released while the other domain's clock
+is stopped. The block then behaves as in sections 6.1 and 6.2, with the
+steps that need the stopped clock taken when it runs again. Outputs on
+``clk_core`` keep their values while ``clk_core`` is stopped.
+
+After ``rst_fe_n`` with ``clk_core`` stopped, the write side leaves reset
+on ``clk_fe`` and waits for the core with its reset indication high. It
+ignores every record offered while it waits, as during the reset, and
+counts none as a drop. It waits for as long as ``clk_core`` is stopped.
+When ``clk_core`` runs again, the outcome is the following:
+
+- The core can take records at the first and second rising edges of
+  ``clk_core``, because its synchronizers still show the crossing FIFO as
+  it was before the reset. These are records written before the
+  assertion, and they give their points.
+- After the second edge the core holds. The records still in the
+  crossing FIFO give no point and are not counted as drops, and no record
+  is taken twice.
+- From the third rising edge ``st_ready`` is low and ``st_drops`` reads
+  0, and from the fourth ``st_overflow`` is low. At the first two edges
+  ``st_drops`` can still take the drops that were counted before the
+  reset and had not yet crossed.
+- The first record written is the one offered at the 9th to 11th rising
+  edge of ``clk_fe`` after the first rising edge of ``clk_core``, and it
+  carries a gap. ``st_ready`` rises as section 6.2 states.
+
+A full crossing FIFO at the assertion changes nothing of this, because the
+write side writes no entry while it waits.
+
+After ``rst_core_n`` with ``clk_fe`` stopped, the write side enters reset
+at the assertion, because its reset synchronizer is asserted
+asynchronously, and the records in the crossing FIFO are lost. The core
+leaves reset and clears the line store on ``clk_core`` alone, and then
+holds with ``st_ready`` low until the write side has run the handshake of
+section 6.2. When ``clk_fe`` runs again, the first record written is the
+one offered at the 12th or 13th rising edge of ``clk_fe`` from the first
+one, as after a release in section 6.1.
+
+6.4 A record in the first cycle after a release
 -----------------------------------------------
 
 A record offered in the first ``clk_fe`` cycle after either reset is
 released is ignored, because the write side is still leaving reset. It
 gives no point, no drop and no gap of its own.
 
-6.4 Test mode
+6.5 Test mode
 -------------
 
 With ``test_mode`` high, every reset synchronizer passes its reset input
@@ -318,7 +363,7 @@ record offered while full                       Dropped and counted (section 5.1
 pop that frees an entry of a full FIFO and a    Dropped at the first two rising ``clk_fe`` edges after the
 record offered soon after                       pop, written from the third on (section 5.1).
 reset and records that the core has not taken   Lost without a point or a drop (sections 6.1 and 6.2).
-record in the first cycle after a release       Ignored (section 6.3).
+record in the first cycle after a release       Ignored (section 6.4).
 **Output FIFO**
 output FIFO full and ``pt_ready`` low           The input stops and flush decisions wait. No point is lost
                                                 (section 5.3).

@@ -386,14 +386,31 @@ forced to 0, so ``st_drops`` never shows a partial value.
 The write side is reset by ``rst_fe_n`` and by ``rst_core_n``, the latter
 through a ``clk_fe`` synchronizer of its own whose output is ANDed with
 ``rst_fe_n`` ahead of the write side's reset synchronizer, so the release
-after ``rst_core_n`` comes two ``clk_fe`` cycles later. After its
-release it waits until it has seen the core's hold indication low, through
-its own synchronizer whose stages reset high, and only then takes records.
-The core raises its hold indication while it is in reset and while the
-write-side reset indication is high. During the hold it pops nothing and
-clears its read pointer synchronously. A short reset pulse is stretched by
-the write side's reset synchronizer to at least one ``clk_fe`` cycle, which
-the core always samples.
+after ``rst_core_n`` comes two ``clk_fe`` cycles later. The write side
+and the core then complete a four-phase handshake before the write side
+takes records. The reset indication is the request: the reset sets it,
+and it stays high until the write side has seen the core's hold
+indication high, through a synchronizer of its own whose stages reset
+low. The write side runs once it has then seen the hold indication low.
+The core raises its hold indication while it is in reset and while it
+sees the request high, and lowers it one cycle after it sees the request
+low. During the hold it pops nothing and clears its read pointer
+synchronously.
+
+Because the hold's synchronizer resets low, a hold level that the write
+side saw before its reset never counts as the acknowledgement. With
+``clk_core`` stopped the write side therefore waits, and the handshake
+completes when ``clk_core`` runs again. If the core was already holding
+at the reset, its read side was clear throughout, so its later release
+finds both pointers at 0. A short reset pulse is stretched by the write
+side's reset synchronizer to at least one ``clk_fe`` cycle, and the
+request stays high until the core has answered it. The interface
+specification, sections 6.2 and 6.3, gives the outcome at the ports.
+
+Release 1.2 made this handshake a change of two registers of release 1.1:
+the hold's synchronizer resets low instead of high, and the request
+register holds its value until the acknowledgement instead of falling one
+cycle after the release. No register was added.
 
 8 Timing
 ========
