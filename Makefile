@@ -8,6 +8,9 @@ DESIGN  := baldachin
 CONFIG  := signoff/$(DESIGN).toml
 THREADS ?= 8
 
+# ECO 1 on release 1.1, the crossing FIFO's reset handshake (release 1.2)
+ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+
 .PHONY: all bench mutants early signoff clean-signoff ci
 
 all: place
@@ -29,12 +32,15 @@ mutants:
 early: $(BUILD)/$(DESIGN)/flow/placed.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
-# The layout is built first when it is missing. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv from the run.
+# Release 1.1 and its ECO, each layout built first when it is missing.
+# Both runs go to their end, and either verdict can fail the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_ARGS ?=
 
-signoff: gds
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+signoff: gds eco
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); release=$$?; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); eco=$$?; \
+	test $$release -eq 0 && test $$eco -eq 0
 
 clean-signoff:
 	rm -rf $(BUILD)/signoff
@@ -54,7 +60,9 @@ doc/images/baldachin_layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 # ----------------------------------------------------------------------
 # Landing checks (the README's test command is `make ci`)
 # ----------------------------------------------------------------------
-CI_STEPS ?= function flow equivalence scan_shift reset_xcheck reset_xcheck_netlist early floorplan slack clocks trunks breakdown
+CI_STEPS ?= function flow equivalence scan_shift reset_xcheck reset_xcheck_netlist early floorplan slack clocks trunks breakdown \
+            eco_function eco_flow eco_equivalence eco_scan_shift eco_reset_xcheck eco_reset_xcheck_netlist \
+            eco_bench_netlist eco_floorplan eco_clocks eco_trunks eco_breakdown
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
@@ -103,12 +111,14 @@ ci-clocks:
 # against the release targets
 BREAKDOWN_MAX_INSTANCES ?= 115000
 BREAKDOWN_MAX_AREA      ?= 1950000
+BREAKDOWN_ARGS          ?=
 
 .PHONY: breakdown
 breakdown:
 	@mkdir -p $(REPORT_LOGS)
 	python3 scripts/cell_breakdown.py --layout $(PNR_OUT)/final.def --csv $(PNR_OUT)/reports/breakdown.csv \
-	    --max-instances $(BREAKDOWN_MAX_INSTANCES) --max-area $(BREAKDOWN_MAX_AREA) > $(REPORT_LOGS)/cell_breakdown.log
+	    --max-instances $(BREAKDOWN_MAX_INSTANCES) --max-area $(BREAKDOWN_MAX_AREA) $(BREAKDOWN_ARGS) \
+	    > $(REPORT_LOGS)/cell_breakdown.log
 	@sed -n '/^class  /,$$p' $(REPORT_LOGS)/cell_breakdown.log | head -n 14
 
 ci-breakdown:
@@ -122,3 +132,42 @@ ci-trunks:
 	rm -f $(REPORT_LOGS)/trunk_report.log
 	-timeout 900 $(MAKE) -o $(PNR_OUT)/final.odb trunk_report
 	python3 scripts/report_gate.py trunk_report $(REPORT_LOGS)/trunk_report.log
+
+# ----------------------------------------------------------------------
+# Landing checks of ECO 1
+# ----------------------------------------------------------------------
+# The patched testbench on the patched RTL, the ECO on the routed
+# database that the flow step built, and the release's own checks on
+# the ECO layout
+ci-eco_function:
+	$(MAKE) eco_source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_eco_function
+
+ci-eco_flow:
+	$(MAKE) eco
+
+ci-eco_equivalence:
+	$(MAKE) eco_equivalence
+
+ci-eco_scan_shift:
+	$(MAKE) eco_scan_shift
+
+ci-eco_reset_xcheck:
+	$(MAKE) eco_reset_xcheck
+
+ci-eco_reset_xcheck_netlist:
+	$(MAKE) eco_reset_xcheck_netlist
+
+ci-eco_bench_netlist:
+	$(MAKE) eco_bench_netlist
+
+# The ECO moves no placed cell, so the routed layout is held to the
+# targets with the release's placed DEF telling which cells came later.
+ci-eco_floorplan:
+	python3 scripts/check_floorplan.py --placed $(PNR_OUT)/6_detail_place.def --routed $(ECO_FLOW)/final.def
+
+ci-eco_clocks ci-eco_trunks: ci-eco_%:
+	$(MAKE) ci-$* PNR_OUT=$(ECO_FLOW)
+
+ci-eco_breakdown:
+	$(MAKE) ci-breakdown PNR_OUT=$(ECO_FLOW) BREAKDOWN_ARGS="--stages $(PNR_OUT) --label eco1"
