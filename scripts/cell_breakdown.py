@@ -55,6 +55,7 @@ PURPOSES = [
     (re.compile(r"^load_slew\d+$"), "slew repair"),
     (re.compile(r"^(wire|max_length|max_cap)\d+$"), "wire repair"),
     (re.compile(r"^hold\d+$"), "hold repair"),
+    (re.compile(r"^eco\d+_\w+$"), "functional ECO"),
     (re.compile(r"^eco_hold_\d+$"), "hold repair (ECO pins)"),
     (re.compile(r"^scan_hold_\w+_\d+$"), "hold repair (scan data)"),
     (re.compile(r"^clk_\w+?_(root|trunk_\d+)$"), "clock trunk"),
@@ -137,6 +138,8 @@ def main():
     parser.add_argument("--layout", required=True, help="placed or routed DEF")
     parser.add_argument("--stages", help="folder of the stage DEFs (default: the layout's folder)")
     parser.add_argument("--lef", action="append", help="LEF with the masters' sizes (default: the kit's)")
+    parser.add_argument("--label", help="origin of the cells that no stage DEF holds, for a layout that grew "
+                                        "from the stage DEFs' final one (default: the stage of the layout's name)")
     parser.add_argument("--csv", help="write the rows here too")
     parser.add_argument("--max-instances", type=int, help="target: most instances")
     parser.add_argument("--max-area", type=float, help="target: most cell area in um2")
@@ -161,15 +164,17 @@ def main():
     stage_masters = []
     for stem, label in STAGES:
         path = os.path.join(folder, stem + ".def")
-        if stem == layout_stage:
+        if stem == layout_stage and not args.label:
             stage_masters.append((label, layout))
             break
         if os.path.exists(path):
             stage_masters.append((label, read_components(path)))
     if not stage_masters or stage_masters[0][0] != "synthesis":
         raise SystemExit(f"cell_breakdown: {folder} has no 1_floorplan.def, so origins are unknown")
+    if args.label and stage_masters[-1][0] != "final":
+        raise SystemExit(f"cell_breakdown: {folder} has no final.def for the layout to grow from")
     if stage_masters[-1][1] is not layout:
-        stage_masters.append(("layout", layout))
+        stage_masters.append((args.label or "layout", layout))
 
     origin = {}
     resized = collections.Counter()

@@ -266,7 +266,7 @@ def check_macros(report, design, library, floorplan, site):
     return boxes, north, south, column
 
 
-def check_keepouts(report, design, floorplan, scan, boxes, rows_of, column, serving=()):
+def check_keepouts(report, design, floorplan, scan, boxes, rows_of, column, serving=(), later=None):
     halo_x, halo_y = float(floorplan["halo_x"]), float(floorplan["halo_y"])
     too_close = set()
     for row_x0, row_y, row_x1 in design.rows:
@@ -316,9 +316,17 @@ def check_keepouts(report, design, floorplan, scan, boxes, rows_of, column, serv
         by_name = {plain(n): c for n, c in design.components.items()}
         foreign = sorted(m for m in members - expected
                          if not any(fnmatch.fnmatch(by_name.get(m, {}).get("master", ""), p) for p in serving))
+        # On a routed layout, the repair cells that the stages after
+        # placement put on the wrapper's own nets join its channel too.
+        repaired = []
+        if later is not None:
+            repaired = [m for m in foreign if m not in later["placed"]
+                        and any(fnmatch.fnmatch(by_name[m]["master"], p) for p in later["repair_cells"])]
+            foreign = [m for m in foreign if m not in repaired]
         report.check(expected <= members and not foreign and members,
-                     "%s channel holds its %d wrapper registers and %d tie cells and buffers, nothing else%s"
-                     % (wrapper, len(expected), len(members - expected),
+                     "%s channel holds its %d wrapper registers and %d tie cells and buffers%s, nothing else%s"
+                     % (wrapper, len(expected), len(members - expected - set(repaired)),
+                        (" and %d repair cells added after placement" % len(repaired)) if later is not None else "",
                         (": " + ", ".join(foreign[:5])) if foreign else ""))
         placed = [m for m in design.groups.values() if m["region"] == region]
         outside = [plain(m) for group in placed for m in group["members"]
@@ -506,6 +514,8 @@ def main():
     parser.add_argument("--results", help="flow output folder (default build/BLOCK/flow)")
     parser.add_argument("--start", help="DEF that placement starts from (default: after the scan swap)")
     parser.add_argument("--placed", help="DEF of the placed design")
+    parser.add_argument("--routed", help="routed DEF, checked in place of the placed design; the placed DEF then "
+                                         "tells which cells the stages after placement added")
     args = parser.parse_args()
 
     results = args.results or os.path.join(ROOT, "build", args.block, "flow")
@@ -525,10 +535,16 @@ def main():
 
         print("placed: " + placed_def)
         placed = Design(placed_def)
+        later = None
+        if args.routed:
+            later = {"placed": {plain(n) for n in placed.components},
+                     "repair_cells": ["sg13g2_antennanp", "sg13g2_dlygate*", "sg13g2_buf_*"]}
+            print("routed: " + args.routed)
+            placed = Design(args.routed)
         boxes, north, south, column = check_macros(report, placed, library, settings["floorplan"],
                                                    settings["flow"]["site"])
         check_keepouts(report, placed, settings["floorplan"], settings["scan"], boxes, [north, south], column,
-                       tcl_words(settings["flow"].get("wrapper_cells", "")))
+                       tcl_words(settings["flow"].get("wrapper_cells", "")), later)
         check_pins(report, placed, library, settings["pins"], settings["flow"], boxes, south)
         check_chains(report, placed, library, settings["scan"])
     except Exception as error:
