@@ -41,7 +41,7 @@ foreach key {verdict figures inputs} {
 # Sign-off must have judged this layout, as the DEF written beside the
 # database, and these constraints. The files are matched by content,
 # so a run on a copy of the layout counts.
-set layout [file rootname $::env(HANDOFF_DB)].def
+set layout $::env(HANDOFF_DEF)
 set judged_files {}
 foreach file [list $layout $flow(sdc)] {
     set digest [lindex [exec sha256sum $file] 0]
@@ -60,68 +60,72 @@ note ""
 note "sign-off  $signoff, verdict [dict get $judged verdict], judged [join $judged_files {, }]"
 
 # ----------------------------------------------------------------------
-# Worst slack by mode
+# Worst slack by mode and corner
 # ----------------------------------------------------------------------
 
-# The worst of each mode over the corners, with its corner, on both
-# sides. Sign-off's setup figure counts recovery and its hold figure
-# removal, as the read-back does.
+# Each mode and corner is set against sign-off's same mode and corner.
+# Sign-off's setup figure counts recovery and its hold figure removal,
+# as the read-back does. A difference over the tolerance fails the step
+# once the table is written.
+set tolerance 0.010
 set figures [dict get $judged figures]
 set rows {}
+set over {}
 foreach mode $::env(HANDOFF_MODES) {
-    foreach {check column} {setup 2 hold 3} {
-        set judged_worst {}
-        set read_worst {}
-        foreach corner $::env(HANDOFF_CORNERS) {
+    foreach corner $::env(HANDOFF_CORNERS) {
+        set slack_file $out/logs/slack_${mode}_$corner.txt
+        if {![file isfile $slack_file]} {
+            error "handoff: no read-back slack in $slack_file"
+        }
+        set channel [open $slack_file r]
+        set read_back [read $channel]
+        close $channel
+        if {[lrange $read_back 0 1] ne [list $mode $corner]} {
+            error "handoff: $slack_file holds '[string trim $read_back]'"
+        }
+
+        set row [list $mode $corner]
+        foreach {check column} {setup 2 hold 3} {
             set key ${check}_slack_${mode}_${corner}_ns
             if {![dict exists $figures $key]} {
                 error "handoff: $signoff has no figure $key"
             }
-            set value [dict get $figures $key]
-            if {![string is double -strict $value]} {
-                error "handoff: $signoff gives $key as '$value'"
+            set judged_value [dict get $figures $key]
+            if {![string is double -strict $judged_value]} {
+                error "handoff: $signoff gives $key as '$judged_value'"
             }
-            if {$judged_worst eq "" || $value < [lindex $judged_worst 0]} {
-                set judged_worst [list $value $corner]
+            set read_value [lindex $read_back $column]
+            if {![string is double -strict $read_value]} {
+                error "handoff: no $check slack in $slack_file"
             }
-
-            set channel [open $out/logs/slack_${mode}_$corner.txt r]
-            set value [lindex [read $channel] $column]
-            close $channel
-            if {![string is double -strict $value]} {
-                error "handoff: no $check slack in $out/logs/slack_${mode}_$corner.txt"
+            set difference [expr {$read_value - $judged_value}]
+            if {abs($difference) < 0.0005} {
+                set difference 0.0
             }
-            if {$read_worst eq "" || $value < [lindex $read_worst 0]} {
-                set read_worst [list $value $corner]
+            if {abs($difference) > $tolerance} {
+                lappend over "$mode $check at $corner ([format %+.3f $difference] ns)"
             }
+            lappend row $judged_value $read_value $difference
         }
-        lappend rows [list $mode $check {*}$judged_worst {*}$read_worst \
-                          [expr {[lindex $read_worst 0] - [lindex $judged_worst 0]}]]
+        lappend rows $row
     }
 }
 
-note "Worst slack over the corners, sign-off against the views read back"
-set form "%-6s %-6s %12s  %-16s %12s  %-16s %13s"
-note [format $form mode check "sign-off ns" corner "read-back ns" corner "difference ns"]
-set form "%-6s %-6s %12.3f  %-16s %12.3f  %-16s %+13.3f"
+note "Worst slack by mode and corner in ns, sign-off against the views read back"
+set form "%-10s  %-16s  %14s %10s %10s  %14s %10s %10s"
+note [format $form mode corner "setup sign-off" read-back difference "hold sign-off" read-back difference]
+set form "%-10s  %-16s  %14.3f %10.3f %+10.3f  %14.3f %10.3f %+10.3f"
 foreach row $rows {
     note [format $form {*}$row]
 }
-
-# The mode files carry the slow corner's end-of-life cell derate, which
-# at the fast corner lengthens the capture clock as the aged modes do.
-foreach mode $::env(HANDOFF_MODES) {
-    set aged {}
-    foreach corner $::env(HANDOFF_CORNERS) {
-        set key hold_slack_${mode}_aged_${corner}_ns
-        if {[dict exists $figures $key]} {
-            lappend aged [dict get $figures $key]
-        }
-    }
-    if {[llength $aged]} {
-        note [format "sign-off worst hold in %s_aged %.3f ns" $mode [tcl::mathfunc::min {*}$aged]]
-    }
+if {[llength $over]} {
+    note "over the tolerance of $tolerance ns: [join $over {, }]"
+} else {
+    note "every difference is within $tolerance ns"
 }
 
 close $report
 file rename -force $report_file.new $report_file
+if {[llength $over]} {
+    error "handoff: the read-back differs from sign-off by more than $tolerance ns in [llength $over] figures"
+}

@@ -1,12 +1,12 @@
 # ======================================================================
-# handoff_corner.tcl : parasitics and timing view of one corner
+# handoff_corner.tcl : timing view of one corner
 # ======================================================================
 
 set block  $::env(FLOW_BLOCK)
 set out    $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
 source $::env(FLOW_ROOT)/flow/$block/setup.tcl
-source $::env(FLOW_ROOT)/$::env(FLOW_HOOKS)
+source $::env(FLOW_ROOT)/flow/stages/handoff_libraries.tcl
 if {[info exists ::env(FLOW_SDC)]} {
     set flow(sdc) $::env(FLOW_SDC)
 }
@@ -17,43 +17,22 @@ set_thread_count $::env(HANDOFF_THREADS)
 # ----------------------------------------------------------------------
 
 # A session with several corners gives every view the slow corner's
-# clock-to-output, so each corner has a session of its own. Its files
-# are the slow ones of the setup under the corner's name. The SRAMs
-# have no fast view at -40 C and take the one at -55 C.
-set slow_corner slow_1p08V_125C
-set sram_corners {slow_1p08V_125C slow_1p08V_125C
-                  typ_1p20V_25C   typ_1p20V_25C
-                  fast_1p32V_m40C fast_1p32V_m55C}
-if {![dict exists $sram_corners $corner]} {
-    error "handoff: no views are made at $corner"
-}
-
+# clock-to-output, so each corner has a session of its own.
 read_lef $flow(tech_lef)
 read_lef $flow(cell_lef)
 foreach lef $flow(macro_lefs) {
     read_lef $lef
 }
-foreach library $flow(slow_libs) {
-    set name [expr {[string match RM_* [file tail $library]] ? [dict get $sram_corners $corner] : $corner}]
-    set library [string map [list $slow_corner $name] $library]
-    if {![file exists $library]} {
-        error "handoff: $library is missing"
-    }
+foreach library [handoff_libraries $corner] {
     read_liberty $library
 }
 read_db $::env(HANDOFF_DB)
 file mkdir $out/logs
 
-# ----------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------
-
-# The rules hold one model, so every corner gets the same resistance
-# and capacitance.
 set spef $out/${block}_$corner.spef
-flow_extraction_rules $corners(rules)
-extract_parasitics {*}$::env(HANDOFF_EXTRACT_ARGS)
-write_spef $spef
+if {![file isfile $spef]} {
+    error "handoff: no parasitics at $spef"
+}
 read_spef $spef
 
 # ----------------------------------------------------------------------
@@ -86,4 +65,4 @@ report_worst_slack -min
 # ----------------------------------------------------------------------
 
 write_timing_model -library_name ${block}_$corner -cell_name $block $out/${block}_$corner.lib
-puts "handoff: wrote $out/${block}_$corner.lib and $spef"
+puts "handoff: wrote $out/${block}_$corner.lib"

@@ -7,6 +7,7 @@ set out    $::env(HANDOFF_OUT)
 set mode   $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 source $::env(FLOW_ROOT)/flow/$block/setup.tcl
+source $::env(FLOW_ROOT)/flow/stages/handoff_libraries.tcl
 
 # The report is renamed into place at the end, so a session that stops
 # leaves no target behind.
@@ -21,23 +22,13 @@ proc note {text} {
 # Libraries of this corner alone
 # ----------------------------------------------------------------------
 
-# The SRAMs have no fast view at -40 C and take the one at -55 C.
-set slow_corner slow_1p08V_125C
-set sram_corners {slow_1p08V_125C slow_1p08V_125C
-                  typ_1p20V_25C   typ_1p20V_25C
-                  fast_1p32V_m40C fast_1p32V_m55C}
-if {![dict exists $sram_corners $corner]} {
-    error "handoff: no views are read at $corner"
-}
-
 read_lef $flow(tech_lef)
 read_lef $flow(cell_lef)
 foreach lef $flow(macro_lefs) {
     read_lef $lef
 }
-foreach library $flow(slow_libs) {
-    set name [expr {[string match RM_* [file tail $library]] ? [dict get $sram_corners $corner] : $corner}]
-    read_liberty [string map [list $slow_corner $name] $library]
+foreach library [handoff_libraries $corner] {
+    read_liberty $library
 }
 
 # ----------------------------------------------------------------------
@@ -76,8 +67,13 @@ if {$ports ne $abstract_pins} {
 
 # The SPEF comes after the SDC, whose port loads are timed only once
 # the parasitics are read again.
-set sdc  $out/${block}_$mode.sdc
+set sdc  $out/${block}_${mode}_$corner.sdc
 set spef $out/${block}_$corner.spef
+foreach file [list $sdc $spef] {
+    if {![file isfile $file]} {
+        error "handoff: $file is missing"
+    }
+}
 read_sdc $sdc
 read_spef $spef
 
@@ -85,12 +81,18 @@ set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 if {[llength $clocks] == 0} {
     error "handoff: $sdc defines no clock"
 }
-if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
-    note [format "sdc       %-34s clocks %s" [file tail $sdc] [join $clocks {, }]]
+note [format "sdc       %-34s clocks %s" [file tail $sdc] [join $clocks {, }]]
+
+set channel [open $sdc r]
+set derates [regexp -all -inline -line {^set_timing_derate .*$} [read $channel]]
+close $channel
+if {[llength $derates] == 0} {
+    error "handoff: $sdc sets no derate"
 }
+note "derates   [join [lmap line $derates {string range $line 18 end}] {, }]"
 
 # Every driver with a load must be annotated by the corner's file. The
-# timer also lists outputs that drive no load (unused Q_N and SRAM
+# timer also lists drivers without a load (unused inputs, Q_N and SRAM
 # outputs), which have no wire to extract. Once a corner is enough.
 if {$first} {
     set listing $out/logs/annotation_$corner.txt
@@ -112,14 +114,15 @@ if {$first} {
         if {$name eq ""} {
             continue
         }
+        # An input port's net has the port's name.
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin eq ""} {
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
             error "handoff: $listing names $name, which the netlist lacks"
         }
-        set net [get_nets -quiet -of_objects $pin]
         set loads 0
         if {$net ni {"" NULL}} {
             set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1 +
@@ -140,7 +143,7 @@ if {$first} {
     if {![regexp {Found 0 partially unannotated drivers} [join $lines \n]]} {
         error "handoff: $spef leaves drivers partly unannotated, see $listing"
     }
-    note [format "spef      %-34s every driver annotated, %d outputs without load" \
+    note [format "spef      %-34s every driver annotated, %d drivers without load" \
               [file tail $spef] $unloaded]
 }
 
