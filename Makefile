@@ -11,6 +11,13 @@ THREADS ?= 8
 # ECO 1 on release 1.1, the crossing FIFO's reset handshake (release 1.2)
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
+# The hand-off views are those of release 1.2: the ECO layout and its
+# sign-off report.
+HANDOFF_DB      ?= build/eco1/flow/final.odb
+HANDOFF_GDS     ?= build/eco1/flow/final.gds
+HANDOFF_OUT     ?= build/eco1/handoff
+HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)_eco1/report.json
+
 .PHONY: all bench mutants early signoff clean-signoff ci
 
 all: place
