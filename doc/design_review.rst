@@ -13,7 +13,7 @@ The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through the requirements and the plan. A second
 set of cases (S1 to S6) was read from the plan later, and the project added
 its own (P1 to P19) while writing the specification, closing the layout and
-recovering its area, and P20 to P24 with the first ECO after release
+recovering its area, and P20 to P25 with the first ECO after release
 (release 1.2).
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. Test names are runs of the top-level testbench.
@@ -95,7 +95,7 @@ P12  minor     the router tapered trunk pieces to the        the ECO stage write
                or meets a supply via stack                   any spacing fault
 P13  major     later repairs saw scan_en as a constant, so   every design repair frees scan_en and         sign-off electrical
                its tree from placement reached 1.15 ns       test_mode, then reads the constraints again   check, run r08
-P14  minor     one tie cell per constant input gives 11,826  ties are shared by place after the global    cell breakdown, sign-off
+P14  minor     one tie cell per constant input gives 11,826  ties are shared by place after the global     cell breakdown, sign-off
                of about 130,000 placed cells                 placement, at most 8 loads within a box from  electrical check, scan shift
                                                              the loads' density (at most 280 um); macro    and equivalence of the routed
                                                              pin groups within 53 um and dont_touch        netlist, run r09
@@ -126,6 +126,22 @@ P21  minor     the interface specification had st_ready      the rise is counted
                rise three clk_core edges after "the write    which the write side starts, one before the   test=reset_core, run r10
                side runs", which a bench read as the edge    first record written
                of the first record written, one edge late
+P22  major     the hand-off SDC carried the slow corner's    one SDC for each of the four modes at each    make handoff read-back,
+               derates at every corner, so hold read back    corner, with that corner's derates            12 modes and corners within
+               at the fast corner as +0.024 ns against                                                     0.010 ns, run r10
+               sign-off's +0.077 (func) and +0.050 (aged)
+P23  major     the three hand-off SPEF files held the        one extraction as sign-off makes it, each     make handoff read-back,
+               nominal RC, where sign-off times the slow     corner's capacitance scaled as sign-off       run r10
+               and fast corners at 1.12 and 0.88 times its   scales it
+               capacitance
+P24  minor     the integration notes said the block's own    they state what the slow model carries, as    integration notes 3.3,
+               models had not been built, which make         read from it: the grade's derates in the      run r10
+               handoff builds                                timing checks only
+P25  major     sign-off times the cells with the flow        the hand-off views and the read-back use the  make handoff read-back,
+               platform's Liberty (revision 0.1.3), the      platform copy, and the integration notes      run r10; the flow's own
+               kit's own copy (0.1.4) gives -0.073 ns func   name it; the flow still times with the kit's  timing is not changed
+               setup at slow on the same layout and          copy (a frozen script of release 1.1)
+               parasitics
 ===  ========  ============================================  ============================================  ===========================
 
 The crossing FIFO's reset handshake of releases 1.0 and 1.1 assumed that

@@ -20,32 +20,42 @@ off, its open items and their figures stand in ``signoff/pending``.
 ================
 
 ``make handoff`` builds the views below from the flow's routed database
-(``build/baldachin/flow/final.odb``) and its GDS, into
-``build/baldachin/handoff/``. Each view is written in a session of its own,
-and ``tools/README.rst`` names the tool that runs each step. Run r09 built
-them from its signed-off layout.
+(``build/baldachin/flow/final.odb``), the DEF written beside it and the GDS,
+into ``build/baldachin/handoff/``. The make variables ``HANDOFF_DB``,
+``HANDOFF_DEF``, ``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` name another layout
+and its sign-off report, and ``HANDOFF_OUT`` another folder. Each view is
+written in a session of its own, and ``tools/README.rst`` names the tool
+that runs each step. The views are made at the corners slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C, and in the four modes that sign-off
+times (func, func_aged, shift and shift_aged). The figures of this section
+come from ``make handoff`` on the layout of run r09 (release 1.1), after a
+sign-off run of that layout.
 
-========================  ===============================  ==================================================
-View                      File                             Content
-========================  ===============================  ==================================================
-GDS                       ``baldachin.gds``                the routed layout merged with the kit's cell and
-                                                           SRAM layouts, with filler cells in every gap of
-                                                           the rows and no metal fill
-LEF abstract              ``baldachin.lef``                the outline, 182 signal pins on Metal2 to Metal4,
-                                                           VDD and VSS as TopMetal1 stripes, obstructions on
-                                                           Metal1 to Metal5 over the whole block, nothing
-                                                           else on TopMetal1 and nothing on TopMetal2
-logical netlist           ``baldachin.v``                  the routed netlist without filler, tap and end
-                                                           cells, with the antenna diodes that the
-                                                           parasitics name
-physical netlist          ``baldachin_physical.v``         every cell, with its supply connections
-Liberty                   ``baldachin_<corner>.lib``       a timing model in mode func at slow_1p08V_125C,
-                                                           typ_1p20V_25C and fast_1p32V_m40C
-SPEF                      ``baldachin_<corner>.spef``      the extracted parasitics of each corner
-SDC                       ``baldachin_func.sdc``,          the block's constraints in modes func and shift,
-                          ``baldachin_shift.sdc``          as timed at the slow corner
-read-back report          ``readback.rpt``                 the checks of section 2.2
-========================  ===============================  ==================================================
+The views are listed below.
+
+========================  ====================================  ================================================
+View                      File                                  Content
+========================  ====================================  ================================================
+GDS                       ``baldachin.gds``                     the routed layout merged with the kit's cell and
+                                                                SRAM layouts, with filler cells in every gap of
+                                                                the rows and no metal fill
+LEF abstract              ``baldachin.lef``                     the outline, 182 signal pins on Metal2 to Metal4,
+                                                                VDD and VSS as TopMetal1 stripes, obstructions on
+                                                                Metal1 to Metal5 over the whole block, nothing
+                                                                else on TopMetal1 and nothing on TopMetal2
+logical netlist           ``baldachin.v``                       the routed netlist without filler, tap and end
+                                                                cells, with the antenna diodes that the
+                                                                parasitics name
+physical netlist          ``baldachin_physical.v``              every cell, with its supply connections
+Liberty                   ``baldachin_<corner>.lib``            a timing model in mode func at each corner
+SPEF                      ``baldachin_<corner>.spef``           the parasitics of each corner, with the
+                                                                resistance and capacitance that sign-off times
+                                                                at that corner (section 2.2)
+SDC                       ``baldachin_<mode>_<corner>.sdc``     the block's constraints in each mode at each
+                                                                corner, with the grade's derates of that mode
+                                                                and corner (section 2.3)
+read-back report          ``readback.rpt``                      the checks and the comparison of section 2.4
+========================  ====================================  ================================================
 
 2.1 How the views are built
 ---------------------------
@@ -58,25 +68,103 @@ TopMetal1 are then taken off, because they would hide the supply stripes
 from the chip's via arrays. The GDS is the flow's own, and it is refused
 if it is older than the database.
 
-Each corner has a session with that corner's libraries alone, because a
-session that holds several corners gives every model the slow corner's
-clock-to-output delays. The SRAMs have no fast view at -40 C, so the fast
-session takes their -55 C view. The session extracts the parasitics,
-writes the SPEF, reads the SDC in mode func on the built clock trees and
-writes the timing model. The SDC is read without the port driving cells,
-because a model counts its driver into every arc of a port, and with
-``test_mode`` and ``scan_en`` held at 0. The extraction rules hold one
-model, so the three SPEF files have the same resistance and capacitance,
-and the corners differ only in their cell libraries. No timing model is
-written for scan shift.
+Each corner's timing model has a session with that corner's libraries
+alone, because a session that holds several corners gives every model the
+slow corner's clock-to-output delays. The SRAMs have no fast view at
+-40 C, so the fast session takes their -55 C view. The standard cells are
+read from the flow platform's copy of their Liberty (revision 0.1.3), as
+sign-off reads them, and not from the kit's own copy (revision 0.1.4). The
+two differ by up to 23% in the tables of the scan flip-flops and of some
+gates. Timed with the kit's copy and sign-off's parasitics, the layout of
+run r09 gave a setup slack of -0.073 ns in func at the slow corner, where
+sign-off reported +0.037 ns. The session reads the corner's SPEF and the
+SDC in mode func on the built clock trees, and writes the model. The SDC is
+read without the port driving cells, because a model counts its driver
+into every arc of a port, and with ``test_mode`` and ``scan_en`` held at 0.
+No timing model is written for scan shift. Section 3.3 gives what the
+models carry of the grade.
 
-The SDC of each mode is written at the slow corner after its SPEF is read.
-Its port delays refer to the register whose clock arrival is nearest the
-mean arrival of its clock (``-reference_pin``), and its derates are those of
-the slow corner. The file holds numbers alone and reads no other file. It
-serves to time the block alone from the netlist and SPEF.
+2.2 Parasitics
+--------------
 
-2.2 Read-back
+One extraction of the DEF beside the database gives the SPEF of every
+corner. It is made with the extractor and the commands that sign-off uses,
+from the kit's rules (``IHP_rcx_patterns.rules``) and the cut resistances
+of the technology LEF. These rules hold one nominal model. Sign-off times
+the slow corner with their capacitance times 1.12 and the fast corner with
+0.88, and keeps the resistance at every corner, so each file is scaled in
+the same way. Every capacitance is multiplied, couplings and net totals
+included, and the unit stays 1 PF. Sign-off's own files keep the nominal
+numbers and carry the factor in their unit (``*C_UNIT 1.12 PF``), which a
+reader that takes the unit as 1 PF would lose.
+
+The scaling of each file and the total capacitance of all nets are given
+below.
+
+================  ============  ============  ==================
+Corner            Capacitance   Resistance    Total capacitance
+================  ============  ============  ==================
+slow_1p08V_125C   times 1.12    nominal       1,065.97 pF
+typ_1p20V_25C     nominal       nominal       951.75 pF
+fast_1p32V_m40C   times 0.88    nominal       837.54 pF
+================  ============  ============  ==================
+
+The typical file equals sign-off's apart from its date. The slow and fast
+files hold sign-off's resistance and, to six digits, its capacitance.
+
+The place-and-route tool's own extraction of the same rules is not used,
+because its parasitics are not those that sign-off timed. On the layout of
+run r09 it gave 2.7% more capacitance over all nets, and on the twelve
+double-width clock trunk nets 12 to 19% more capacitance and 17 to 37% less
+resistance (1,577 ohm against 2,139 ohm on ``clk_core_trunk_2_net``). With
+its files the clock arrivals moved by up to 0.030 ns, and the read-back
+missed sign-off's setup slack in scan shift by -0.017 to +0.030 ns, because
+the worst paths there are the reset bounds, which count from a register's
+clock arrival.
+
+2.3 Constraints by mode and corner
+----------------------------------
+
+The constraints are handed over as one SDC for each mode and corner,
+twelve files in all. Each is written by reading ``constraints/baldachin.sdc``
+with ``SIGNOFF_MODE`` and ``SIGNOFF_CORNER`` set, after the corner's SPEF,
+in the timer that sign-off uses. The file holds numbers alone and reads no
+other file. Two parts of it depend on the corner. The grade's derates follow
+the mode and the corner's role (section 3.3), and each port delay refers to
+the register whose clock arrival is nearest the mean arrival of its clock
+at that corner (``-reference_pin``), which can differ from corner to
+corner. The place-and-route tool's timer chose other registers than
+sign-off in both files that were tried (func at the slow corner and shift
+at the fast corner), so it does not write these files.
+
+One file for each mode and corner is handed over, rather than mode files
+without derates, because each file then gives the analysis that sign-off
+made at its mode and corner and needs nothing else. Mode files without
+derates would leave the grade to every chip session, which would have to
+set the mode and the corner's role before it sources the grade scripts,
+and ``corner.tcl`` times a session that holds several corners as slow. A
+mode file written at one corner would also carry that corner's reference
+registers to the others. Release 1.1 handed over such files, written at the
+slow corner, and its read-back of hold in func at the fast corner gave
++0.024 ns against sign-off's +0.077 ns, because the slow corner's late cell
+derate lengthened the capture clocks.
+
+The derates in the files are given below, as written.
+
+========================================================  =====  ============  =============  ==========
+Files                                                     Early  Late, cells   Late, cells    Late, nets
+                                                                 on data       on clocks
+========================================================  =====  ============  =============  ==========
+every mode at the slow corner                             0.95   1.1235        1.1235         1.05
+func and shift at the typical and fast corners            0.95   1.05          1.05           1.05
+func_aged and shift_aged at the typical and fast corners  0.95   1.05          1.1235         1.05
+========================================================  =====  ============  =============  ==========
+
+At the slow corner the aged files equal those of func and shift, because
+the slow role ages every cell in every mode. They are written all the same,
+so that every mode that sign-off times has a file at every corner.
+
+2.4 Read-back
 -------------
 
 A second tool reads every view again in fresh sessions and checks the
@@ -91,20 +179,40 @@ following:
   in the slow one.
 - The netlist's ports are the abstract's signal pins, and each SPEF
   annotates every driver that has a load.
-- Each SDC defines its clocks.
+- Each SDC defines its clocks and sets derates, which the report lists.
 
-The read-back then times the block from the netlist, the SPEF of each
-corner and the SDC of each mode, and compares the worst setup and hold
-slack of each mode over the corners with the figures of the sign-off
-report (``build/signoff/baldachin/report.json``). That report must have
-judged the same layout and the same constraints, which their digests
-show, or the step stops, so ``make handoff`` follows a sign-off run of the
-layout. ``readback.rpt`` lists both slacks and their difference for each
-mode, and a difference alone does not fail the step. The mode files carry
-the slow corner's derates at every corner, so the report also lists
-sign-off's worst hold in the aged modes, which is the closer match at the
-fast corner. Any warning or error of the timer or the database fails the
-step.
+The read-back then times the block in each mode at each corner from the
+netlist, the corner's SPEF and the SDC of that mode and corner, one session
+each, and compares the worst setup and hold slack with sign-off's figures
+of the same mode and corner (``setup_slack_<mode>_<corner>_ns`` and
+``hold_slack_<mode>_<corner>_ns`` in ``build/signoff/baldachin/report.json``).
+Setup counts recovery and hold counts removal, as in sign-off. That report
+must have judged the same layout and the same constraints, which their
+digests show, so ``make handoff`` follows a sign-off run of the layout. The
+step fails if the report is missing or can't be read, if it lacks the
+figure of a mode and corner, if a view can't be built or read, if the timer
+or the database gives any warning or error, or if a read-back slack
+differs from sign-off's by more than 0.010 ns.
+
+The read-back of the layout of run r09 is given below in ns, with sign-off's
+figures. No difference reaches 0.0005 ns.
+
+============  ================  ==============  =========  =============  =========
+Mode          Corner            Setup sign-off  Read-back  Hold sign-off  Read-back
+============  ================  ==============  =========  =============  =========
+func          slow_1p08V_125C           +0.037     +0.037         +0.184     +0.184
+func          typ_1p20V_25C             +1.773     +1.773         +0.145     +0.145
+func          fast_1p32V_m40C           +2.434     +2.434         +0.077     +0.077
+func_aged     slow_1p08V_125C           +0.037     +0.037         +0.184     +0.184
+func_aged     typ_1p20V_25C             +1.708     +1.708         +0.104     +0.104
+func_aged     fast_1p32V_m40C           +2.392     +2.392         +0.050     +0.050
+shift         slow_1p08V_125C           +2.091     +2.091         +0.184     +0.184
+shift         typ_1p20V_25C             +4.041     +4.041         +0.145     +0.145
+shift         fast_1p32V_m40C           +4.968     +4.968         +0.077     +0.077
+shift_aged    slow_1p08V_125C           +2.091     +2.091         +0.184     +0.184
+shift_aged    typ_1p20V_25C             +3.976     +3.976         +0.104     +0.104
+shift_aged    fast_1p32V_m40C           +4.926     +4.926         +0.050     +0.050
+============  ================  ==============  =========  =============  =========
 
 3 Timing
 ========
@@ -180,10 +288,12 @@ register.
 3.3 Long-life grade
 -------------------
 
-The views carry the kit's corners. The long-life grade tightens them with
-four set-up scripts in ``constraints/grade/``, which the block's SDC and
-flow source and which chip timing sources in the same way. Each only
-tightens the kit, as the table shows. ``limits.tcl`` and
+The timing models and the SPEF files carry the kit's corners. The
+long-life grade tightens them with four set-up scripts in
+``constraints/grade/``, which the block's SDC and flow source and which
+chip timing sources in the same way, and the hand-off SDC files hold the
+derates that these scripts set at their mode and corner (section 2.3).
+Each script only tightens the kit, as the table shows. ``limits.tcl`` and
 ``clock_trunk_rule.tcl`` read the kit's files under ``$PDK_ROOT``.
 
 ========================  ===============================================  ===============================
@@ -213,15 +323,33 @@ Script                    Sets                                             Again
 Hold at the fast corner is thus checked fresh in func and shift, and with
 the capture clocks aged 7% in func_aged and shift_aged.
 
-The slow model does not carry the grade's derate in full. Its session
-reads the SDC at the slow role, so the derates are set when the model is
-written, but the model writer applies them only to the timing checks
-(setup and hold at the inputs, and the clock pulse width). The
-clock-to-output arcs and the clock tree delays are written as the kit's
-slow corner without any derate. The typical and fast models are written
-in the same way, with the derates of their own roles in the checks alone.
-A model written from a two-register test netlist under the grade's
-derates showed this. The block's own models have not been built yet.
+The block's slow model does not carry the grade's derate in full. Its
+session reads the SDC at the slow role, so the derates are set when the
+model is written, but the model writer applies them only to the timing
+checks (setup and hold at the inputs, and the clock pulse width). The
+clock-to-output arcs and the clock tree paths are written as the slow
+corner without any derate, and their early and late tables are alike.
+This was read from the models of the layout of run r09 (section 2). Each
+was written a second time in the same session with every derate at 1.0,
+and one arc was timed in the block with and without the derates. The slow
+model's figures are given below, at zero input transition and the least
+load of each table.
+
+=============================================  =========  ===============  ===============  ============
+Arc of the slow model                          Hand-off   Written with     Timed with       Timed with
+                                               model      derates at 1.0   derates at 1.0   the derates
+=============================================  =========  ===============  ===============  ============
+``clk_core`` to ``pt_valid`` falling, late     2.974 ns   2.974 ns         2.979 ns         3.330 ns
+``clk_core`` to ``pt_valid`` falling, early    2.973 ns   2.973 ns         2.961 ns         2.813 ns
+``clk_core`` latest clock tree path            1.731 ns   1.731 ns
+``fe_valid`` rising, setup to ``clk_fe``       0.442 ns   0.263 ns
+``fe_valid`` rising, hold to ``clk_fe``        0.403 ns   0.243 ns
+=============================================  =========  ===============  ===============  ============
+
+The fast model was compared in the same way. Its clock-to-output arcs and
+clock tree paths equal those written with derates at 1.0, and its checks
+carry the fast role's derates of mode func (``fe_valid`` rising setup
+0.118 ns against 0.069 ns). The typical model was not compared.
 
 Chip timing therefore applies the grade itself, with the models as
 follows:
@@ -236,9 +364,10 @@ follows:
 - Hold uses the fast model, with the scripts sourced at the fast role in
   func, func_aged, shift and shift_aged. The model's hold checks at the
   block's inputs are fresh, so hold with aged capture clocks inside the
-  block is in no view. The block's sign-off covers it against the minimum
-  input delay of 0 ns, so every path into the block must keep that
-  minimum (section 3.2).
+  block is in no timing model. The netlist, the fast SPEF and the
+  func_aged and shift_aged files of the fast corner time it, and the
+  block's sign-off covers it against the minimum input delay of 0 ns, so
+  every path into the block must keep that minimum (section 3.2).
 - For its own clock trunks, the chip's clock stage creates the rule with
   ``create_clock_trunk_rule`` once the chip's database is loaded, and
   assigns it to every trunk net up to the block's clock pins.
@@ -273,19 +402,26 @@ first record written after the         carries a gap                        carr
 release
 =====================================  ===================================  ===================================
 
-The clocks must meet the following conditions:
+Either clock may be stopped while a reset of the other domain is
+asserted or released, from release 1.2 on. The write side of the crossing
+FIFO runs again only after a full request and acknowledgement with the
+core, so it waits, ignoring records, for as long as ``clk_core`` is
+stopped, and no acknowledgement from before the reset can start it. The
+interface specification, section 6.3, gives the outcome at the ports. Two
+conditions remain:
 
-- ``clk_core`` must run while ``rst_fe_n`` is asserted and until
-  ``st_ready`` rises again. The write side restarts only after the core
-  has acknowledged the reset on ``clk_core``. With ``clk_core`` stopped,
-  it restarts on the acknowledgement from before the reset, and the core
-  later reads stale entries. This was seen in a simulation of the crossing
-  FIFO with ``clk_core`` stopped.
-- ``clk_fe`` may stop while either reset is asserted. The write side then
-  stays in reset until ``clk_fe`` runs, and ``st_ready`` stays low.
-- Records can flow again only when both clocks run. ``st_ready`` is a
-  ``clk_core`` output, so the front end must synchronize it before it
-  waits for it.
+- Records can flow again only when both clocks run. While ``clk_core`` is
+  stopped its outputs keep their values, so ``st_ready`` can stay high
+  while the write side waits and ignores records. The front end must
+  therefore know that ``clk_core`` runs, or wait for ``st_ready`` to fall
+  and rise again, before it relies on records being taken after
+  ``rst_fe_n``.
+- ``st_ready`` is a ``clk_core`` output, so the front end must synchronize
+  it before it waits for it.
+
+Release 1.1 required ``clk_core`` to run while ``rst_fe_n`` was asserted.
+Its write side could restart on the acknowledgement from before the
+reset, and the core then read stale entries (design review, row P20).
 
 ``test_mode`` is static, 0 in operation and 1 for scan. It makes every
 reset synchronizer pass its port straight through and forces the clock

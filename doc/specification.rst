@@ -617,3 +617,32 @@ chains: 4 on ``clk_fe`` and 12 on ``clk_core``, so that no chain mixes
 clock domains and no lockup latch is needed. Synchronizer stages are kept
 in order, so no chain ends on a synchronizer's first stage. ``scan_en``
 gets a buffer tree.
+
+12 Changes after release
+========================
+
+A change after a release is made as a functional ECO on the released
+routed database. The released RTL, testbench, constraints and flow stay as
+they are, so that the flow rebuilds the released database byte for byte.
+The ECO's RTL and testbench changes are patches that the build applies to
+a copy, and the copy is synthesized as the release was, which gives the
+reference of the ECO's equivalence. The ECO itself is a script of netlist
+edits on the routed database. Its new cells go into the fill nearest their
+pins, no released cell moves, only the touched nets are routed again, and
+every path through a new cell must keep at least the worst setup and hold
+slack of the release at sign-off. It is signed off with the release's
+limits and modes, against a frozen table of the released layout.
+
+The ECOs of the block are listed below.
+
+=====  ========  ==========================================  =========  ==============================
+ECO    Release   Change                                      New cells  Registers
+=====  ========  ==========================================  =========  ==============================
+1      1.2       reset handshake of the crossing FIFO        3          none added; the hold
+                 (section 7)                                            synchronizer and the request
+                                                                        register changed
+=====  ========  ==========================================  =========  ==============================
+
+ECO 1 adds no register, so the 16 scan chains of section 11.3 are those of
+release 1.1. Its three cells sit between registers of the chains and
+leave every scan connection where it was.
