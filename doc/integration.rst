@@ -19,9 +19,9 @@ off, its open items and their figures stand in ``signoff/pending``.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views below from the flow's routed database
-(``build/baldachin/flow/final.odb``), the DEF written beside it and the GDS,
-into ``build/baldachin/handoff/``. The make variables ``HANDOFF_DB``,
+``make handoff`` builds the views of release 1.2 below from the routed
+database of the ECO layout (``build/eco1/flow/final.odb``), the DEF written
+beside it and the GDS, into ``build/eco1/handoff/``. The make variables ``HANDOFF_DB``,
 ``HANDOFF_DEF``, ``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` name another layout
 and its sign-off report, and ``HANDOFF_OUT`` another folder. Each view is
 written in a session of its own, and ``tools/README.rst`` names the tool
@@ -29,7 +29,8 @@ that runs each step. The views are made at the corners slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C, and in the four modes that sign-off
 times (func, func_aged, shift and shift_aged). The figures of this section
 come from ``make handoff`` on the layout of run r09 (release 1.1), after a
-sign-off run of that layout.
+sign-off run of that layout, and the read-back also from the ECO layout of
+run r10 (release 1.2).
 
 The views are listed below.
 
@@ -195,7 +196,9 @@ or the database gives any warning or error, or if a read-back slack
 differs from sign-off's by more than 0.010 ns.
 
 The read-back of the layout of run r09 is given below in ns, with sign-off's
-figures. No difference reaches 0.0005 ns.
+figures. No difference reaches 0.0005 ns. The views of the ECO layout of
+run r10, read back against the sign-off run of that layout, gave the same
+figures at every mode and corner.
 
 ============  ================  ==============  =========  =============  =========
 Mode          Corner            Setup sign-off  Read-back  Hold sign-off  Read-back

@@ -14,7 +14,9 @@ folder under the run's name. The commit identifiers of r01 to r05 belong
 to an earlier history of this repository that is not kept here; from r06
 on they name commits of this history. For r06 to r08 the slack columns
 are sign-off's. Runs r08 and r09, from clean checkouts, are releases 1.0
-and 1.1. The trials of the area recovery (t1 to t8), the rejected ones
+and 1.1. Run r10 is release 1.1 rebuilt with its first functional ECO
+(ECO 1) on the routed database, release 1.2; its area is the ECO
+layout's. The trials of the area recovery (t1 to t8), the rejected ones
 among them, are tabled in the record of r09.
 
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================
@@ -29,4 +31,5 @@ r06   c29c02c  sign-off      +0.039    0          +0.092    0         0      2.0
 r07   6fb21a3  sign-off      +0.040    0          +0.092    0         0      2.094        test_mode repair, clock pin slew
 r08   aa24a76  sign-off      +0.071    0          +0.081    0         0      2.062        SIGNOFF PASS, release 1.0
 r09   ac0abcb  sign-off      +0.037    0          +0.050    0         0      1.900        SIGNOFF PASS, release 1.1
+r10   1fccf5b  sign-off      +0.037    0          +0.050    0         0      1.900        SIGNOFF PASS of ECO 1, release 1.2
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================
