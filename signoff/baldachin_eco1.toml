@@ -16,6 +16,9 @@ gds   = "build/eco1/flow/final.gds"
 # ----------------------------------------------------------------------
 # Frozen against the routed layout of release 1.1
 # ----------------------------------------------------------------------
+# The six fill cells removed under the new cells, and the five put back
+# beside them, are not counted by the placement check, so they need no
+# entry here.
 [frozen]
 start  = "build/baldachin/flow/final.def"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
