@@ -224,7 +224,8 @@ with the corrected hand-off rules), with an empty home folder, passed all
 (bench, coverage and mutants of the patched RTL, the ECO stage,
 equivalence, scan shift, four-state resets of the RTL and the netlist, the
 ECO's cases on the routed netlist, floorplan check, clock and trunk
-reports, breakdown).
+reports, breakdown). The same run on a clean clone of commit adabca9, one
+commit after release 1.2, passed all 23 steps in 20 min 29 s.
 
 8 Not run
 =========
