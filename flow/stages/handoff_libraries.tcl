@@ -2,13 +2,26 @@
 # handoff_libraries.tcl : Liberty of one hand-off corner
 # ======================================================================
 
-# Sign-off times the standard cells with the flow platform's copy of
-# their Liberty (revision 0.1.3), not the kit's own (0.1.4), whose tables
-# of the scan flip-flops and some gates differ by up to 23%. The views
-# are written and read back with the platform's copy, so that they time
-# as the block signed off. The SRAMs have no fast view at -40 C and take
-# the one at -55 C.
-set handoff_cell_folder  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The views are written and read back with the standard-cell Liberty
+# that the release was signed off with. Releases 1.1 and 1.2 were signed
+# off with the flow platform's copy (revision 0.1.3), release 1.3 with
+# the kit's own (0.1.4), whose tables of the scan flip-flops and some
+# gates differ by up to 23%: HANDOFF_CELL_LIBRARY names platform or kit.
+# The SRAMs have no fast view at -40 C and take the one at -55 C.
+if {![info exists ::env(HANDOFF_CELL_LIBRARY)]} {
+    error "handoff: HANDOFF_CELL_LIBRARY names no standard-cell Liberty (platform or kit)"
+}
+switch -- $::env(HANDOFF_CELL_LIBRARY) {
+    platform {
+        set handoff_cell_folder $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+    }
+    kit {
+        set handoff_cell_folder $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+    }
+    default {
+        error "handoff: HANDOFF_CELL_LIBRARY is $::env(HANDOFF_CELL_LIBRARY), not platform or kit"
+    }
+}
 set handoff_slow_corner  slow_1p08V_125C
 set handoff_sram_corners {slow_1p08V_125C slow_1p08V_125C
                           typ_1p20V_25C   typ_1p20V_25C
