@@ -12,6 +12,7 @@ HANDOFF_CORNERS      ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES        ?= func func_aged shift shift_aged
 HANDOFF_SDC          ?=
 HANDOFF_SIGNOFF      ?= build/signoff/$(HANDOFF_BLOCK)/report.json
+HANDOFF_CELL_LIBRARY ?= kit
 LAYPNR               ?= laypnr
 OPENROAD             ?= openroad
 TCLSH                ?= tclsh
@@ -23,7 +24,7 @@ HANDOFF_STEM  = $(HANDOFF_OUT)/$(HANDOFF_BLOCK)
 HANDOFF_ENV   = FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(HANDOFF_BLOCK) HANDOFF_OUT=$(HANDOFF_OUT) \
                 HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_THREADS=$(HANDOFF_THREADS) \
                 HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODES="$(HANDOFF_MODES)" \
-                HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+                HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_CELL_LIBRARY=$(HANDOFF_CELL_LIBRARY) \
                 $(if $(HANDOFF_SDC),FLOW_SDC=$(HANDOFF_SDC))
 
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(corner).spef)
