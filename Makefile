@@ -11,12 +11,17 @@ THREADS ?= 8
 # ECO 1 on release 1.1, the crossing FIFO's reset handshake (release 1.2)
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
 
-# The hand-off views are those of release 1.2: the ECO layout and its
-# sign-off report.
-HANDOFF_DB      ?= build/eco1/flow/final.odb
-HANDOFF_GDS     ?= build/eco1/flow/final.gds
-HANDOFF_OUT     ?= build/eco1/handoff
-HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)_eco1/report.json
+# ECO 2 on release 1.2, the timing ECO on the kit's standard-cell
+# Liberty (release 1.3)
+TECO_CONFIG := signoff/$(DESIGN)_eco2.toml
+
+# The hand-off views are those of release 1.3: the ECO 2 layout, timed
+# with the kit's standard-cell Liberty, and its sign-off report.
+HANDOFF_DB           ?= build/eco2/flow/final.odb
+HANDOFF_GDS          ?= build/eco2/flow/final.gds
+HANDOFF_OUT          ?= build/eco2/handoff
+HANDOFF_SIGNOFF      ?= build/signoff/$(DESIGN)_eco2/report.json
+HANDOFF_CELL_LIBRARY ?= kit
 
 .PHONY: all bench mutants early signoff clean-signoff ci
 
@@ -39,15 +44,16 @@ mutants:
 early: $(BUILD)/$(DESIGN)/flow/placed.def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early
 
-# Release 1.1 and its ECO, each layout built first when it is missing.
-# Both runs go to their end, and either verdict can fail the target.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
+# Release 1.1 and its two ECOs, each layout built first when it is
+# missing. Every run goes to its end, and any verdict can fail the
+# target. SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_ARGS ?=
 
-signoff: gds eco
+signoff: gds eco teco
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); release=$$?; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); eco=$$?; \
-	test $$release -eq 0 && test $$eco -eq 0
+	signoff run $(TECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); teco=$$?; \
+	test $$release -eq 0 && test $$eco -eq 0 && test $$teco -eq 0
 
 clean-signoff:
 	rm -rf $(BUILD)/signoff
@@ -69,7 +75,9 @@ doc/images/baldachin_layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 # ----------------------------------------------------------------------
 CI_STEPS ?= function flow equivalence scan_shift reset_xcheck reset_xcheck_netlist early floorplan slack clocks trunks breakdown \
             eco_function eco_flow eco_equivalence eco_scan_shift eco_reset_xcheck eco_reset_xcheck_netlist \
-            eco_bench_netlist eco_floorplan eco_clocks eco_trunks eco_breakdown
+            eco_bench_netlist eco_floorplan eco_clocks eco_trunks eco_breakdown \
+            eco2_flow eco2_equivalence eco2_scan_shift eco2_reset_xcheck_netlist eco2_bench_netlist \
+            eco2_floorplan eco2_clocks eco2_trunks eco2_breakdown
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
@@ -178,3 +186,30 @@ ci-eco_clocks ci-eco_trunks: ci-eco_%:
 
 ci-eco_breakdown:
 	$(MAKE) ci-breakdown PNR_OUT=$(ECO_FLOW) BREAKDOWN_ARGS="--stages $(PNR_OUT) --label eco1"
+
+# ----------------------------------------------------------------------
+# Landing checks of ECO 2
+# ----------------------------------------------------------------------
+# ECO 2 changes no logic: the checks of ECO 1 run on the ECO 2 layout
+# with ECO 1's patched RTL and testbench, its synthesized netlist as the
+# reference and its cases on the netlist.
+ECO2_ARGS = ECO=eco2 ECO_BASE=build/eco1/flow ECO_SRC=build/eco1/src ECO_SYNTH=build/eco1/synth \
+            ECO_PATCHES="$(sort $(wildcard eco/eco1/*.patch))"
+
+ci-eco2_flow:
+	$(MAKE) teco
+
+# The built layout is taken as it stands and never rebuilt here.
+ci-eco2_equivalence ci-eco2_scan_shift ci-eco2_reset_xcheck_netlist ci-eco2_bench_netlist: ci-eco2_%:
+	$(MAKE) -o $(TECO_FLOW)/final.odb -o $(TECO_FLOW)/final.def -o $(TECO_FLOW)/final.v eco_$* $(ECO2_ARGS)
+
+# ECO 2 grows cells into the fill beside them and places new ones in
+# the fill, so the routed layout is held to the targets as ECO 1's is.
+ci-eco2_floorplan:
+	python3 scripts/check_floorplan.py --placed $(PNR_OUT)/6_detail_place.def --routed $(TECO_FLOW)/final.def
+
+ci-eco2_clocks ci-eco2_trunks: ci-eco2_%:
+	$(MAKE) ci-$* PNR_OUT=$(TECO_FLOW)
+
+ci-eco2_breakdown:
+	$(MAKE) ci-breakdown PNR_OUT=$(TECO_FLOW) BREAKDOWN_ARGS="--stages $(ECO_FLOW) --label eco2"
