@@ -188,6 +188,28 @@ ci-eco_breakdown:
 	$(MAKE) ci-breakdown PNR_OUT=$(ECO_FLOW) BREAKDOWN_ARGS="--stages $(PNR_OUT) --label eco1"
 
 # ----------------------------------------------------------------------
+# ECO 2 timer against sign-off
+# ----------------------------------------------------------------------
+# teco_measure signs off the timing and power of ECO 1's layout with the
+# kit's Liberty (the start of ECO 2), which misses setup, so its verdict
+# is not taken as the target's status; the report is what counts.
+# teco_correlation compares the ECO stage's timer with sign-off at every
+# mode and corner, on the start and on the routed ECO, and fails on a
+# difference over 0.010 ns that eco/eco2/timer_causes does not name.
+TECO_MEASURE = $(BUILD)/signoff/eco2_start
+
+.PHONY: teco_measure teco_correlation
+teco_measure:
+	-signoff run $(TECO_CONFIG) -D layout=$(ECO_FLOW) --only timing,power -j $(THREADS) --out $(TECO_MEASURE)
+
+teco_correlation:
+	python3 scripts/timer_correlation.py --report $(TECO_FLOW)/reports/eco.rpt \
+	    --title "Worst slack of the start database" --signoff $(TECO_MEASURE)/report.json --causes eco/eco2/timer_causes
+	python3 scripts/timer_correlation.py --report $(TECO_FLOW)/reports/eco_check.rpt \
+	    --title "Worst slack of the routed ECO" --signoff $(BUILD)/signoff/$(DESIGN)_eco2/report.json \
+	    --causes eco/eco2/timer_causes
+
+# ----------------------------------------------------------------------
 # Landing checks of ECO 2
 # ----------------------------------------------------------------------
 # ECO 2 changes no logic: the checks of ECO 1 run on the ECO 2 layout
@@ -211,5 +233,6 @@ ci-eco2_floorplan:
 ci-eco2_clocks ci-eco2_trunks: ci-eco2_%:
 	$(MAKE) ci-$* PNR_OUT=$(TECO_FLOW)
 
+# Cells that no stage of the release flow holds are ECO 1's and ECO 2's.
 ci-eco2_breakdown:
-	$(MAKE) ci-breakdown PNR_OUT=$(TECO_FLOW) BREAKDOWN_ARGS="--stages $(ECO_FLOW) --label eco2"
+	$(MAKE) ci-breakdown PNR_OUT=$(TECO_FLOW) BREAKDOWN_ARGS="--stages $(PNR_OUT) --label eco1_eco2"
