@@ -62,7 +62,7 @@ clean-signoff:
 # Layout picture of the README
 # ----------------------------------------------------------------------
 
-PICTURE_DEF ?= $(BUILD)/$(DESIGN)/flow/final.def
+PICTURE_DEF ?= $(BUILD)/eco2/flow/final.def
 
 .PHONY: picture
 picture: doc/images/baldachin_layout.png

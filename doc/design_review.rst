@@ -13,8 +13,8 @@ The plan was reviewed before design work by reviewers who had no part in
 it, working concrete cases through the requirements and the plan. A second
 set of cases (S1 to S6) was read from the plan later, and the project added
 its own (P1 to P19) while writing the specification, closing the layout and
-recovering its area, and P20 to P25 with the first ECO after release
-(release 1.2).
+recovering its area, P20 to P25 with the first ECO after release
+(release 1.2), and P26 to P29 with the second (release 1.3).
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. Test names are runs of the top-level testbench.
 
@@ -137,11 +137,37 @@ P23  major     the three hand-off SPEF files held the        one extraction as s
 P24  minor     the integration notes said the block's own    they state what the slow model carries, as    integration notes 3.3,
                models had not been built, which make         read from it: the grade's derates in the      run r10
                handoff builds                                timing checks only
-P25  major     sign-off times the cells with the flow        the hand-off views and the read-back use the  make handoff read-back,
-               platform's Liberty (revision 0.1.3), the      platform copy, and the integration notes      run r10; the flow's own
-               kit's own copy (0.1.4) gives -0.073 ns func   name it; the flow still times with the kit's  timing is not changed
-               setup at slow on the same layout and          copy (a frozen script of release 1.1)
-               parasitics
+P25  major     sign-off times the cells with the flow        release 1.3: sign-off, the hand-off views     signoff/baldachin_eco2.toml,
+               platform's Liberty (revision 0.1.3), the      and their read-back use the kit's copy at     make handoff read-back,
+               kit's own copy (0.1.4) gives -0.073 ns func   every corner, and ECO 2 closes the            run r11 (release 1.2 kept
+               setup at slow on the same layout and          difference on ECO 1's routed database         the platform copy, run r10)
+               parasitics                                    (8 cells sized, 121 delay cells)
+P26  major     the flow's own timer accepted the 1.2 layout  the timing ECO extracts as sign-off does     run r11 (stage report, timer
+               with the kit's Liberty (+0.029 ns, the        and times each corner with that corner's      correlation); the frozen
+               scorer path at +0.042), where sign-off with   scaled parasitics; a next full flow should    flow of release 1.1 is not
+               the same Liberty reads -0.073: the flow       do the same at every stage that times the     changed
+               times the slow corner at the extraction       routed database
+               rules' nominal capacitance, sign-off at 1.12
+               times it (the scorer path: +0.144 ns at
+               nominal, -0.073 at 1.12)
+P27  major     with the kit's Liberty the SRAM read paths    none within the ECO's rules: the paths have   signoff/pending, run r11
+               of line-store slot 2 (banks 0 and 3) read     no cell to size, a faster capture register
+               +0.028 ns, under the +0.037 ns margin of      gains 0.0002 ns, and the clock trees are
+               release 1.2; the kit's pin capacitances       frozen; the setup target stays open
+               move the SRAM's clock 0.019 ns later and the
+               capture leaf 0.024 ns earlier
+P28  minor     the issue's first look counted 96 hold        ECO 2 gives each register data pin under      run r11 (stage report)
+               endpoints under +0.050 ns, all scan data      the margin a delay cell where its setup
+               pins; the kit's Liberty puts 97 under it,     slack takes one; all eight had over 4 ns
+               eight of them functional data pins (decision
+               registers of the Viterbi search, a history
+               entry and two scorer hypotheses)
+P29  minor     the place-and-route timer differs from        the causes are named per mode and corner,     make teco_correlation,
+               sign-off by 0.015 to 0.027 ns on input-port   and the correlation fails on any other        run r11
+               paths: the input delay's reference register   difference over 0.010 ns; register and SRAM
+               is picked from its own clock arrivals, and    paths agree within 0.0003 ns
+               it gives the port driver no delay on the
+               rst_core_n release path
 ===  ========  ============================================  ============================================  ===========================
 
 The crossing FIFO's reset handshake of releases 1.0 and 1.1 assumed that
