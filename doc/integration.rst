@@ -19,18 +19,20 @@ off, its open items and their figures stand in ``signoff/pending``.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views of release 1.2 below from the routed
-database of the ECO layout (``build/eco1/flow/final.odb``), the DEF written
-beside it and the GDS, into ``build/eco1/handoff/``. The make variables ``HANDOFF_DB``,
-``HANDOFF_DEF``, ``HANDOFF_GDS`` and ``HANDOFF_SIGNOFF`` name another layout
-and its sign-off report, and ``HANDOFF_OUT`` another folder. Each view is
-written in a session of its own, and ``tools/README.rst`` names the tool
-that runs each step. The views are made at the corners slow_1p08V_125C,
-typ_1p20V_25C and fast_1p32V_m40C, and in the four modes that sign-off
-times (func, func_aged, shift and shift_aged). The figures of this section
-come from ``make handoff`` on the layout of run r09 (release 1.1), after a
-sign-off run of that layout, and the read-back also from the ECO layout of
-run r10 (release 1.2).
+``make handoff`` builds the views of release 1.3 below from the routed
+database of the ECO 2 layout (``build/eco2/flow/final.odb``), the DEF
+written beside it and the GDS, into ``build/eco2/handoff/``. The make
+variables ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
+``HANDOFF_SIGNOFF`` name another layout and its sign-off report,
+``HANDOFF_OUT`` another folder, and ``HANDOFF_CELL_LIBRARY`` the
+standard-cell Liberty (``kit`` by default, ``platform`` for the views of
+releases 1.1 and 1.2). Each view is written in a session of its own, and
+``tools/README.rst`` names the tool that runs each step. The views are
+made at the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
+and in the four modes that sign-off times (func, func_aged, shift and
+shift_aged). The figures of this section come from ``make handoff`` on
+the ECO 2 layout of run r11 (release 1.3), after a sign-off run of that
+layout.
 
 The views are listed below.
 
@@ -72,13 +74,15 @@ if it is older than the database.
 Each corner's timing model has a session with that corner's libraries
 alone, because a session that holds several corners gives every model the
 slow corner's clock-to-output delays. The SRAMs have no fast view at
--40 C, so the fast session takes their -55 C view. The standard cells are
-read from the flow platform's copy of their Liberty (revision 0.1.3), as
-sign-off reads them, and not from the kit's own copy (revision 0.1.4). The
-two differ by up to 23% in the tables of the scan flip-flops and of some
-gates. Timed with the kit's copy and sign-off's parasitics, the layout of
-run r09 gave a setup slack of -0.073 ns in func at the slow corner, where
-sign-off reported +0.037 ns. The session reads the corner's SPEF and the
+-40 C, so the fast session takes their -55 C view. From release 1.3 on,
+the standard cells are read from the kit's own copy of their Liberty
+(revision 0.1.4), as sign-off of release 1.3 reads them; releases 1.1 and
+1.2 were signed off, and their views written, with the flow platform's
+copy (revision 0.1.3). The two differ by up to 23% in the tables of the
+scan flip-flops and of some gates: the layout of release 1.2, timed with
+the kit's copy, reads -0.073 ns of setup in func at the slow corner,
+which ECO 2 closes (release 1.3). A chip that times with the kit's
+Liberty takes the views of release 1.3. The session reads the corner's SPEF and the
 SDC in mode func on the built clock trees, and writes the model. The SDC is
 read without the port driving cells, because a model counts its driver
 into every arc of a port, and with ``test_mode`` and ``scan_en`` held at 0.
@@ -195,26 +199,26 @@ figure of a mode and corner, if a view can't be built or read, if the timer
 or the database gives any warning or error, or if a read-back slack
 differs from sign-off's by more than 0.010 ns.
 
-The read-back of the layout of run r09 is given below in ns, with sign-off's
-figures. No difference reaches 0.0005 ns. The views of the ECO layout of
-run r10, read back against the sign-off run of that layout, gave the same
-figures at every mode and corner.
+The read-back of the ECO 2 layout of run r11 (release 1.3, the kit's
+Liberty) is given below in ns, with sign-off's figures. No difference
+reaches 0.0005 ns. The views of releases 1.1 and 1.2 (runs r09 and r10,
+the platform's Liberty) read back within 0.0005 ns as well.
 
 ============  ================  ==============  =========  =============  =========
 Mode          Corner            Setup sign-off  Read-back  Hold sign-off  Read-back
 ============  ================  ==============  =========  =============  =========
-func          slow_1p08V_125C           +0.037     +0.037         +0.184     +0.184
-func          typ_1p20V_25C             +1.773     +1.773         +0.145     +0.145
-func          fast_1p32V_m40C           +2.434     +2.434         +0.077     +0.077
-func_aged     slow_1p08V_125C           +0.037     +0.037         +0.184     +0.184
-func_aged     typ_1p20V_25C             +1.708     +1.708         +0.104     +0.104
-func_aged     fast_1p32V_m40C           +2.392     +2.392         +0.050     +0.050
-shift         slow_1p08V_125C           +2.091     +2.091         +0.184     +0.184
-shift         typ_1p20V_25C             +4.041     +4.041         +0.145     +0.145
-shift         fast_1p32V_m40C           +4.968     +4.968         +0.077     +0.077
-shift_aged    slow_1p08V_125C           +2.091     +2.091         +0.184     +0.184
-shift_aged    typ_1p20V_25C             +3.976     +3.976         +0.104     +0.104
-shift_aged    fast_1p32V_m40C           +4.926     +4.926         +0.050     +0.050
+func          slow_1p08V_125C           +0.028     +0.028         +0.160     +0.160
+func          typ_1p20V_25C             +1.664     +1.664         +0.136     +0.136
+func          fast_1p32V_m40C           +2.347     +2.347         +0.079     +0.079
+func_aged     slow_1p08V_125C           +0.028     +0.028         +0.160     +0.160
+func_aged     typ_1p20V_25C             +1.601     +1.601         +0.094     +0.094
+func_aged     fast_1p32V_m40C           +2.307     +2.307         +0.052     +0.052
+shift         slow_1p08V_125C           +2.045     +2.044         +0.160     +0.160
+shift         typ_1p20V_25C             +3.998     +3.998         +0.136     +0.136
+shift         fast_1p32V_m40C           +4.935     +4.935         +0.079     +0.079
+shift_aged    slow_1p08V_125C           +2.045     +2.044         +0.160     +0.160
+shift_aged    typ_1p20V_25C             +3.935     +3.935         +0.094     +0.094
+shift_aged    fast_1p32V_m40C           +4.895     +4.895         +0.052     +0.052
 ============  ================  ==============  =========  =============  =========
 
 3 Timing
@@ -249,6 +253,11 @@ Figure                                                    Run r09             Li
 trunk segments on Metal4 and Metal5 at double width       176 of 176          all
 least trunk spacing to another net                        0.446 um            0.42 um
 ========================================================  ==================  =========
+
+The clock report times with the kit's standard-cell Liberty, and the
+trees are those of release 1.1 in every later release. On the ECO 2 layout
+of run r11 it gives the same figures but the ``clk_core`` skew over every
+sink, 0.522 ns.
 
 The timing models carry the clock tree delays of the kit's corners
 without the grade's derate (section 3.3), so a chip that balances its

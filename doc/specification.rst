@@ -633,6 +633,11 @@ every path through a new cell must keep at least the worst setup and hold
 slack of the release at sign-off. It is signed off with the release's
 limits and modes, against a frozen table of the released layout.
 
+A timing ECO changes no logic: it sizes cells in place and adds delay
+cells on the released routed database, decided from a timer that times
+the layout as sign-off does, and it is signed off against a frozen table
+of the layout it starts from, with the release's clock trees unchanged.
+
 The ECOs of the block are listed below.
 
 =====  ========  ==========================================  =========  ==============================
@@ -641,8 +646,12 @@ ECO    Release   Change                                      New cells  Register
 1      1.2       reset handshake of the crossing FIFO        3          none added; the hold
                  (section 7)                                            synchronizer and the request
                                                                         register changed
+2      1.3       timing with the kit's standard-cell         121        none; 8 cells sized in place
+                 Liberty (revision 0.1.4) at every corner
 =====  ========  ==========================================  =========  ==============================
 
 ECO 1 adds no register, so the 16 scan chains of section 11.3 are those of
 release 1.1. Its three cells sit between registers of the chains and
-leave every scan connection where it was.
+leave every scan connection where it was. ECO 2 adds no register either;
+113 of its delay cells sit in scan connections (between a register and
+the scan data pin of the next), which keeps the chains' order.

@@ -16,7 +16,9 @@ on they name commits of this history. For r06 to r08 the slack columns
 are sign-off's. Runs r08 and r09, from clean checkouts, are releases 1.0
 and 1.1. Run r10 is release 1.1 rebuilt with its first functional ECO
 (ECO 1) on the routed database, release 1.2; its area is the ECO
-layout's. The trials of the area recovery (t1 to t8), the rejected ones
+layout's. Run r11 adds the timing ECO (ECO 2) that moves sign-off to the
+kit's standard-cell Liberty, release 1.3; its slacks are timed with the
+kit's copy, those of r08 to r10 with the flow platform's. The trials of the area recovery (t1 to t8), the rejected ones
 among them, are tabled in the record of r09.
 
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================
@@ -32,4 +34,5 @@ r07   6fb21a3  sign-off      +0.040    0          +0.092    0         0      2.0
 r08   aa24a76  sign-off      +0.071    0          +0.081    0         0      2.062        SIGNOFF PASS, release 1.0
 r09   ac0abcb  sign-off      +0.037    0          +0.050    0         0      1.900        SIGNOFF PASS, release 1.1
 r10   1fccf5b  sign-off      +0.037    0          +0.050    0         0      1.900        SIGNOFF PASS of ECO 1, release 1.2
+r11   d4636e2  sign-off      +0.028    0          +0.052    0         0      1.902        ECO 2 on the kit's Liberty, release 1.3
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================

@@ -9,91 +9,97 @@ previous echo, runs a per-channel Viterbi search over zones, and sends one
 64-bit point per echo. It is one flat level, `baldachin`, on IHP SG13G2 at
 130 MHz on a long-life grade, with 15 SRAM macros.
 
-![Routed baldachin without fill, run r10 (release 1.2): SRAM macros in blue, standard cells in grey, clock trunks in red and tap nets in amber; the power grid is not drawn](doc/images/baldachin_layout.png)
+![Routed baldachin without fill, run r11 (release 1.3): SRAM macros in blue, standard cells in grey, clock trunks in red and tap nets in amber; the power grid is not drawn](doc/images/baldachin_layout.png)
 
 The picture is made by `make picture` (`scripts/layout_picture.py`) from
-the routed DEF of the ECO layout of run r10.
+the routed DEF of the ECO 2 layout of run r11.
 
-**Status: signed off, release 1.2.** Release 1.2 is release 1.1 with one
-functional ECO on its routed database (ECO 1, `eco/eco1`): the crossing
-FIFO's reset handshake becomes a full request and acknowledgement, so a
-reset of the front end with `clk_core` stopped no longer lets the core
-read stale entries (review row P20). Run r10, from a clean checkout of
-commit 1fccf5b, gave `SIGNOFF PASS baldachin` for release 1.1 and
-`SIGNOFF PASS baldachin_eco1` for the ECO layout in all four modes, with
-the release goals and the ECO's own ([frozen] against the 1.1 layout:
-3 cells added, none moved), and `runs/signoff.csv` recorded from both.
-The project's clock report, trunk report, cell breakdown, scan shift
-through all 16 chains, four-state reset check of the RTL and of the
-routed netlist, floorplan check, equivalence with the patched RTL and the
-ECO's testbench cases on the routed netlist pass on the ECO layout.
-`signoff/pending` holds no open item. The record is
-`runs/r10-eco1-crossing-reset.rst`. The RTL of release 1.1 (frozen at
-commit 6d0ba85, with review row P7's one change) is kept as it is, and
-the ECO's RTL and testbench changes are patches in `eco/eco1`.
+**Status: release 1.3, signed off with the kit's standard-cell Liberty
+but for one open target.** Release 1.3 is release 1.2 with a timing ECO
+on its routed database (ECO 2, `eco/eco2`), which moves sign-off from
+the flow platform's copy of the standard-cell Liberty (revision 0.1.3)
+to the kit's own (revision 0.1.4) at every corner. With the kit's copy,
+release 1.2 missed setup by 0.073 ns and held +0.024 ns of aged hold;
+ECO 2 sizes eight drivers in place and gives 121 register data pins a
+delay cell, moves no cell and leaves the clock trees as they were. Run
+r11, from a clean checkout, rebuilt releases 1.1 and 1.2 and signed them
+off unchanged (`SIGNOFF PASS baldachin`, `SIGNOFF PASS baldachin_eco1`),
+and gave `SIGNOFF OPEN baldachin_eco2` for release 1.3: every check
+passes in all four modes, and one goal stays open in `signoff/pending`,
+setup +0.028 ns against the target of +0.037 ns (release 1.2's margin)
+on SRAM read paths that have no cell to size and whose margin the frozen
+clock trees set (review row P27). The project's checks pass on the ECO 2
+layout, the hand-off views are built with the kit's Liberty and read back
+within 0.0005 ns of sign-off, and the record is
+`runs/r11-eco2-kit-liberty.rst`. Release 1.2's ECO (ECO 1, `eco/eco1`)
+and the frozen RTL, constraints and flow of release 1.1 are kept as they
+are.
 
 ## Targets and results
 
 The targets are the specification's, with the release goals on cell area,
-instances and power, and the ECO's own. Every figure is from run r10 at
-commit 1fccf5b (records in `runs/`).
+instances and power, and the ECO's own. Every figure of release 1.3 is
+from run r11 (records in `runs/`), timed with the kit's standard-cell
+Liberty; release 1.2's are from run r10, timed with the platform's copy.
 
-| Target | Limit | Release 1.2 (r10, ECO layout) |
+| Target | Limit | Release 1.3 (r11, ECO 2 layout) |
 |---|---|---|
-| Verdict, release 1.1 configuration | SIGNOFF PASS | SIGNOFF PASS, unchanged |
-| Verdict, ECO configuration, four modes | SIGNOFF PASS with the same limits | SIGNOFF PASS |
-| Frozen against the 1.1 layout | cells moved 0; clock tree, ports, pins, pin order, outline unchanged; cells added at most 3 (the synthesized difference) | 0 moved, 3 added, 0 removed or resized, 10 nets rerouted; the rest unchanged |
-| Clock, setup | 130 MHz (7.692 ns) on clk_core, 100 MHz on clk_fe, slow corner with the grade's derates | +0.037 ns worst setup (func and func_aged); the ECO's own paths +6.057 ns |
-| Hold | fast corner, fresh and with aged capture clocks; the ECO's own paths at least +0.050 ns | +0.077 ns fresh, +0.050 ns aged; the ECO's own paths +0.262 ns |
-| Reset with a stopped clock | the interface specification, section 6.3 | the ECO's cases pass on the patched RTL and on the routed netlist, and fail on release 1.1 |
-| Throughput | at least 1000 echoes per 1000 cycles | 1000 |
-| Size | about 105,000 instances, ZONES 8; at most 115,000 instances and 1,950,000 um2 of cells | 114,721 instances in the routed netlist, 1,900,335 um2 of cells |
-| Outline | frozen at RTL freeze, die area at most 5,060,000 um2 | die 2,655.84 x 1,905.12 um (5,059,694 um2), core 2,635.68 x 1,882.44 um |
+| Verdicts, configurations of 1.1 and 1.2 | SIGNOFF PASS, unchanged | SIGNOFF PASS, SIGNOFF PASS |
+| Verdict, ECO 2 configuration, four modes | SIGNOFF PASS with the same limits | SIGNOFF OPEN: all checks pass; the setup goal below is open |
+| Standard-cell Liberty at sign-off | the kit's copy (0.1.4) at slow, typical and fast | the kit's copy at all three corners |
+| Setup, kit's Liberty, grade's derates | at least +0.037 ns in every mode | **+0.028 ns** (func and func_aged, SRAM read paths of line-store slot 2; open in `signoff/pending`); every path with a cell to size +0.047 ns or more before routing |
+| Hold, fast corner, fresh and aged | at least +0.050 ns in every mode | +0.079 ns fresh, +0.052 ns aged |
+| Frozen against the 1.2 layout | cells moved 0; clock tree, ports, logic, pins, pin order, outline unchanged | 0 moved, 8 resized in place, 121 added, 0 removed, 305 nets rerouted; the rest unchanged |
+| Size | at most 115,000 instances and 1,950,000 um2 of cells | 114,842 instances in the routed netlist, 1,902,124 um2 of cells |
+| Power | workload of the testbench, typical corner, kit's Liberty; at most 132.68 mW | 131.18 mW |
 | Insertion delay | 3.0 ns clk_core, 2.7 ns clk_fe, slow corner | 2.057 ns, 1.393 ns (clock trees of release 1.1) |
-| Skew | 0.6 ns over every sink, macro clock pins included | clk_core 0.523 ns, clk_fe 0.217 ns |
-| Transition | 1.0 ns data, 0.5 ns clock; 150 ps clock at the typical corner | data 0.934 ns worst; clock 80 ps at the typical corner |
-| Trunks | Metal4 and Metal5, twice minimum width and spacing | trunks of release 1.1, untouched; trunk report passes |
-| Static IR drop | 3% per rail | VDD 0.145%, VSS 0.115% |
-| Power | workload of the testbench, typical corner; at most 132.68 mW | 129.4 mW |
+| Skew | 0.6 ns over every sink, macro clock pins included | clk_core 0.522 ns, clk_fe 0.217 ns |
+| Transition | 1.0 ns data, 0.5 ns clock; 150 ps clock at the typical corner | data 0.936 ns worst; clock 84 ps at the typical corner |
+| ECO timer against sign-off | within 0.010 ns per mode and corner, or the cause named | within 0.0007 ns at every mode and corner whose worst path runs between registers or from an SRAM (every hold, and setup at the slow corner); the other setup figures are input-port paths, 0.013 to 0.022 ns apart, causes named (review row P29) |
+| Hand-off read-back | within 0.010 ns per mode and corner, kit's Liberty | within 0.0005 ns at all 12 |
+| Outline | frozen at RTL freeze, die area at most 5,060,000 um2 | die 2,655.84 x 1,905.12 um (5,059,694 um2), unchanged |
+| Static IR drop | 3% per rail | 0.147% |
 | DRC, LVS, antennas | no violation, no waiver | pass, pass, pass |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of the mutants | pass |
+| Throughput, coverage, mutants | 1000 echoes per 1000 cycles; 90% lines and branches; 85% and 70% of the mutants | 1000; pass; pass |
 
-Release 1.1 (run r09, commit ac0abcb) for comparison: setup +0.037 ns,
-hold +0.077 / +0.050 ns, 114,718 instances, 1,900,315 um2 of cells,
-129.4 mW, and the condition that `clk_core` runs while `rst_fe_n` is
-asserted. Release 1.0 (run r08, commit aa24a76): setup +0.071 ns, hold
-+0.098 / +0.081 ns, 125,571 instances, 2,061,741 um2, 132.7 mW.
+Release 1.2 (run r10, tag v1.2), timed with the platform's copy: setup
++0.037 ns, hold +0.077 / +0.050 ns, 114,721 instances, 1,900,335 um2,
+129.4 mW; with the kit's copy the same layout reads setup -0.073 ns and
+hold +0.024 ns aged (run r11). Release 1.1 (run r09, commit ac0abcb):
+setup +0.037 ns, hold +0.077 / +0.050 ns, 114,718 instances, 129.4 mW,
+with the condition that `clk_core` runs while `rst_fe_n` is asserted.
 
 ## Releases
 
-| Release | Commit | Run | Layout |
-|---|---|---|---|
-| 1.2 | tag v1.2 (layout signed off at 1fccf5b) | r10 | release 1.1 with ECO 1, `build/eco1/flow/` |
-| 1.1 | ac0abcb | r09 | `build/baldachin/flow/` |
-| 1.0 | aa24a76 | r08 | `build/baldachin/flow/` |
+| Release | Commit | Run | Layout | Standard-cell Liberty at sign-off |
+|---|---|---|---|---|
+| 1.3 | tag v1.3 | r11 | release 1.2 with ECO 2, `build/eco2/flow/` | the kit's copy, 0.1.4 |
+| 1.2 | tag v1.2 (layout signed off at 1fccf5b) | r10 | release 1.1 with ECO 1, `build/eco1/flow/` | the flow platform's copy, 0.1.3 |
+| 1.1 | ac0abcb | r09 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
+| 1.0 | aa24a76 | r08 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
 
-Release 1.2's layout was signed off at commit 1fccf5b. The commits after
-it up to tag v1.2 change the hand-off scripts, the documents and the run
-records, and no file that the layouts are built from. Each release builds
-from its own commit with the same tools and kit, in a clone of its own. At
-release 1.2, `make` builds release 1.1 (its
-RTL, constraints and flow are kept as they are, and its routed DEF is the
-same byte for byte), and `make eco` applies ECO 1 to that database. So
-`make signoff` there signs off both. Releases 1.1 and 1.0 are built at
-their own commits:
+At release 1.3, `make` builds release 1.1 (its RTL, constraints and flow
+are kept as they are, and its routed DEF is the same byte for byte),
+`make eco` applies ECO 1 to that database (release 1.2) and `make teco`
+applies ECO 2 to ECO 1's (release 1.3). `make signoff` signs off all
+three with their own configurations: `signoff/baldachin.toml` and
+`signoff/baldachin_eco1.toml` with the platform's copy, as releases 1.1
+and 1.2 were signed off, and `signoff/baldachin_eco2.toml` with the
+kit's. The older releases are also built at their own commits:
 
-    git clone REPOSITORY baldachin-1.2 && cd baldachin-1.2
-    git checkout v1.2        # or ac0abcb for 1.1, aa24a76 for 1.0
+    git clone REPOSITORY baldachin && cd baldachin
+    git checkout v1.3        # or v1.2, ac0abcb for 1.1, aa24a76 for 1.0
     make signoff SIGNOFF_ARGS=--record
 
 The sign-off command compares `runs/signoff.csv` of the commit it runs in,
 so `--record` is needed at the older commits.
 
-## Functional ECOs
+## ECOs
 
 A change after release is made as an ECO on the released routed database,
 and the frozen design's RTL, testbench, constraints and flow stay as they
-are. An ECO named NAME holds, in `eco/NAME`, its RTL and testbench patches
+are. A functional ECO (ECO 1) changes the logic; a timing ECO (ECO 2)
+only sizes and adds delay cells. An ECO named NAME holds, in `eco/NAME`, its RTL and testbench patches
 (`*.patch`), `edit.tcl` with the netlist edits as plain commands that find
 their objects by query and name the new cells after the change, `tests`
 with the testbench cases to run on its netlist, and `design.json` for its
@@ -104,21 +110,34 @@ sign-off configuration `signoff/baldachin_NAME.toml`, which has a
 |---|---|
 | `make eco ECO=NAME` | patched copy of the RTL and testbench in `build/NAME/src`, its synthesis (the equivalence reference), and the edit stage on the release's routed database, which places the new cells in the fill nearest their pins, routes the touched nets, times every path through the new cells and writes the database, DEF, GDS and netlists |
 | `make eco_checks ECO=NAME` | equivalence with the patched RTL, scan shift, four-state reset of the patched RTL and of the netlist, the ECO's cases on its netlist and, failing, on the release RTL, clock and trunk reports, breakdown |
+| `make teco` | ECO 2: extraction of ECO 1's layout as sign-off extracts, the edit stage (timing with the kit's Liberty at every corner, sizes and delay cells decided from the path list, placed in the fill, touched nets routed), a new extraction, the timing stage that writes the final database only with no negative slack and hold at +0.050 ns, and the GDS; `eco/eco2/edit.tcl` holds its margins and cells, and its stage report lists every edit as a command |
+| `make teco_measure`, `make teco_correlation` | the sign-off measurement of ECO 1's layout with the kit's Liberty, and the comparison of the ECO timer with sign-off at every mode and corner, on the start and on the routed ECO, failing past 0.010 ns where `eco/eco2/timer_causes` names no cause |
 
 ## Known limits
 
-These stand beside the signed-off result and are not sign-off misses:
+These stand beside the sign-off result:
 
+- Release 1.3's setup goal of +0.037 ns is open: with the kit's Liberty
+  the SRAM read paths of line-store slot 2 (banks 0 and 3) read
+  +0.028 ns, and a timing ECO with frozen clock trees has nothing on
+  them to change (review row P27, `signoff/pending`).
+- The release 1.1 flow times the slow corner at the extraction rules'
+  nominal capacitance, where sign-off scales it by 1.12 (review row
+  P26). Its scripts are frozen; a next full implementation should time
+  each corner with that corner's scaled parasitics, as ECO 2 does.
+- The place-and-route timer differs from sign-off by up to 0.022 ns on
+  input-port paths (review row P29); the worst setup paths that ECO 2 sized
+  run between registers, where the worst slacks agree within 0.0003 ns.
 - The logic check proves 14,635 of 14,707 registers' next states equal to
   the RTL; the other 72 (scorer branch costs) rest on 64 random runs of
   20,000 cycles with no difference.
 - While `clk_core` is stopped its outputs keep their values, so
   `st_ready` can stay high while the write side waits after `rst_fe_n`
   and ignores records (integration notes, section 4).
-- The ECO's testbench cases run at the nominal clock periods, one seed
-  and five restart phases of `clk_core`; a stop one edge after the
-  assertion is checked against bounds only.
-- The instance count of release 1.2 is 279 under its target of 115,000.
+- ECO 1's testbench cases run at the nominal clock periods, one seed and
+  five restart phases of `clk_core`; a stop one edge after the assertion
+  is checked against bounds only.
+- The instance count of release 1.3 is 158 under its target of 115,000.
   The count moves by about 1,000 between flow variants that differ only
   in the placement of a few tie cells (trials t6 and r09 of the r09
   record), so a change of the release flow may take it over; `make ci`
@@ -126,11 +145,9 @@ These stand beside the signed-off result and are not sign-off misses:
 - The slow Liberty model carries the long-life grade's derates in its
   timing checks only, not in its clock-to-output arcs; chip timing applies
   the grade's scripts as the integration notes state (section 3.3).
-- Sign-off times the standard cells with the flow platform's copy of
-  their Liberty (revision 0.1.3), and so do the hand-off views. The kit's
-  own copy (revision 0.1.4) reads the same layout and parasitics at
-  -0.073 ns func setup at the slow corner (review row P25), so flat chip
-  timing must use the platform copy or the block's own models.
+- The ECO stages have no automatic repair: a path or pin under its margin
+  after routing stops the stage, and a new round means new settings in
+  `eco/NAME/edit.tcl`.
 
 ## Use
 
@@ -141,14 +158,14 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants; the flow at full size to GDS; equivalence of the routed netlist; scan shift; four-state reset of the RTL and of the routed netlist; early sign-off; floorplan check; slack and route gate; clock and trunk reports; cell breakdown against the release targets; then the same for ECO 1: its bench, coverage and mutants on the patched RTL, the ECO stage, equivalence, scan shift, four-state resets, its cases on the routed netlist, floorplan check, clock and trunk reports and breakdown |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; the flow at full size to GDS; equivalence of the routed netlist; scan shift; four-state reset of the RTL and of the routed netlist; early sign-off; floorplan check; slack and route gate; clock and trunk reports; cell breakdown against the release targets; then the same for ECO 1: its bench, coverage and mutants on the patched RTL, the ECO stage, equivalence, scan shift, four-state resets, its cases on the routed netlist, floorplan check, clock and trunk reports and breakdown; then for ECO 2: its stages, equivalence with ECO 1's patched RTL, scan shift, four-state reset of the netlist, ECO 1's cases on its netlist, floorplan check, clock and trunk reports and breakdown |
 | `make synth place cts route final gds` | synthesis, floorplan, scan, grid, placement, clock trees, repair, routing, fill and GDS into `build/baldachin/` |
 | `make clock_report`, `make trunk_report` | insertion and skew at every sink; every trunk segment's layer and width |
 | `make breakdown` | instances and cell area of the routed layout by class and by the stage that added them |
-| `make handoff` | the hand-off views of release 1.2 (the ECO layout) into `build/eco1/handoff/`: GDS with filler cells, LEF abstract, logical and physical netlists, Liberty and SPEF at the slow, typical and fast corners (SPEF with sign-off's corner capacitance), SDC of each of the four modes at each corner with that corner's derates, and `readback.rpt`, which times the block from the views and compares each mode and corner with sign-off's, failing past 0.010 ns |
+| `make handoff` | the hand-off views of release 1.3 (the ECO 2 layout, the kit's standard-cell Liberty) into `build/eco2/handoff/`: GDS with filler cells, LEF abstract, logical and physical netlists, Liberty and SPEF at the slow, typical and fast corners (SPEF with sign-off's corner capacitance), SDC of each of the four modes at each corner with that corner's derates, and `readback.rpt`, which times the block from the views and compares each mode and corner with sign-off's, failing past 0.010 ns |
 | `make picture` | the layout picture above, from the routed DEF |
 | `make bench` | the testbench through sign-off |
-| `make signoff` | the layouts of release 1.1 and of ECO 1 if they are missing, then the full sign-off run of each (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the layouts of release 1.1, ECO 1 and ECO 2 if they are missing, then the full sign-off run of each (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 
