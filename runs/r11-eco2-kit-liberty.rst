@@ -342,16 +342,33 @@ breakdown                      114,842 instances, 1,902,124 um2 (124 cells of EC
                                8 resized, +32.7 um2)
 =============================  ========================================================
 
+In the same clone, ``make teco_measure`` and ``make teco_correlation``
+compared the ECO timer with sign-off on the start and on the routed
+layout: 12 modes and corners each, 0 failures, the differences over
+0.010 ns those that ``eco/eco2/timer_causes`` names. Given ECO 1's
+sign-off report (the platform's Liberty) in place of the measurement,
+the comparison fails, as it must (14 failures, exit 1).
+
 7 Hand-off views of release 1.3
 ===============================
 
-``make handoff`` built the views from the ECO 2 layout with the kit's
-Liberty (``HANDOFF_CELL_LIBRARY=kit``), and its read-back equals sign-off
-within 0.0005 ns in every mode at every corner (integration notes,
-section 2.4): setup +0.028 ns in func at slow, hold +0.052 ns in
-func_aged at fast.
+``make handoff`` ran in the same clone after the sign-off run (4 min
+59 s with the views in 4 parallel jobs) and built the views from the
+ECO 2 layout with the kit's Liberty (``HANDOFF_CELL_LIBRARY=kit``). Its
+read-back equals sign-off within 0.0005 ns in every mode at every corner
+(integration notes, section 2.4): setup +0.028 ns in func at slow, hold
++0.052 ns in func_aged at fast.
 
-8 Not run
+8 Landing checks
+================
+
+``.ci/run`` on a clean clone of commit c17635b with an empty home and
+build folder passed 32 of 32 steps in 24 min 42 s: the 12 steps of
+release 1.1, the 11 of ECO 1 and the 9 of ECO 2 (its two stages and GDS,
+equivalence, scan shift, four-state reset of the netlist, ECO 1's cases
+on its netlist, floorplan check, clock and trunk reports, breakdown).
+
+9 Not run
 =========
 
 - The kit's extra DRC rules, left out as in every release
