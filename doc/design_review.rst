@@ -156,17 +156,17 @@ P27  major     with the kit's Liberty the SRAM read paths    none within the ECO
                release 1.2; the kit's pin capacitances       frozen; the setup target stays open
                move the SRAM's clock 0.019 ns later and the
                capture leaf 0.024 ns earlier
-P28  minor     the issue's first look counted 96 hold        ECO 2 gives each register data pin under      run r11 (stage report)
-               endpoints under +0.050 ns, all scan data      the margin a delay cell where its setup
-               pins; the kit's Liberty puts 97 under it,     slack takes one; all eight had over 4 ns
-               eight of them functional data pins (decision
-               registers of the Viterbi search, a history
-               entry and two scorer hypotheses)
+P28  minor     a first timing of the 1.2 layout with the     ECO 2 gives each register data pin under      run r11 (stage report)
+               kit's Liberty counted 96 hold endpoints       the margin a delay cell where its setup
+               under +0.050 ns, all scan data pins; there    slack takes one (the stage checks twice the
+               are 97, eight of them functional data pins    cell's slow delay beyond the setup margin)
+               (decision registers of the Viterbi search,
+               a history entry and two scorer hypotheses)
 P29  minor     the place-and-route timer differs from        the causes are named per mode and corner,     make teco_correlation,
-               sign-off by 0.015 to 0.027 ns on input-port   and the correlation fails on any other        run r11
-               paths: the input delay's reference register   difference over 0.010 ns; register and SRAM
-               is picked from its own clock arrivals, and    paths agree within 0.0003 ns
-               it gives the port driver no delay on the
+               sign-off by 0.013 to 0.027 ns on input-port   and the correlation fails on any other        run r11
+               paths: the input delay's reference register   difference over 0.010 ns; the worst slacks
+               is picked from its own clock arrivals, and    between registers and from SRAMs agree
+               it gives the port driver no delay on the      within 0.0007 ns
                rst_core_n release path
 ===  ========  ============================================  ============================================  ===========================
 

@@ -73,12 +73,14 @@ with the condition that `clk_core` runs while `rst_fe_n` is asserted.
 
 | Release | Commit | Run | Layout | Standard-cell Liberty at sign-off |
 |---|---|---|---|---|
-| 1.3 | tag v1.3 | r11 | release 1.2 with ECO 2, `build/eco2/flow/` | the kit's copy, 0.1.4 |
+| 1.3 | tag v1.3 (layouts signed off at d4636e2) | r11 | release 1.2 with ECO 2, `build/eco2/flow/` | the kit's copy, 0.1.4 |
 | 1.2 | tag v1.2 (layout signed off at 1fccf5b) | r10 | release 1.1 with ECO 1, `build/eco1/flow/` | the flow platform's copy, 0.1.3 |
 | 1.1 | ac0abcb | r09 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
 | 1.0 | aa24a76 | r08 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
 
-At release 1.3, `make` builds release 1.1 (its RTL, constraints and flow
+Release 1.3's layouts were signed off at commit d4636e2; the commits
+after it up to tag v1.3 change the documents and the run records, and no
+file that the layouts are built from. At release 1.3, `make` builds release 1.1 (its RTL, constraints and flow
 are kept as they are, and its routed DEF is the same byte for byte),
 `make eco` applies ECO 1 to that database (release 1.2) and `make teco`
 applies ECO 2 to ECO 1's (release 1.3). `make signoff` signs off all
