@@ -78,3 +78,29 @@ endif
 
 teco_clean:
 	rm -rf $(TECO_OUT)
+
+# ----------------------------------------------------------------------
+# What-if timings of the final layout
+# ----------------------------------------------------------------------
+
+# Each case of eco/$(TECO)/whatif scales one net's parasitics in a copy
+# of the routed extraction and times the final database with it on
+# laypnr; the report of each case is $(TECO_OUT)/whatif/CASE.rpt.
+TECO_WHATIF := $(TECO_OUT)/whatif
+
+.PHONY: teco_whatif
+teco_whatif: $(TECO_FLOW)/final.odb $(call TECO_SPEFS,$(TECO_ROUTED)) \
+        flow/stages/timing_eco_whatif.tcl scripts/spef_scale_net.py eco/$(TECO)/whatif
+	@mkdir -p $(TECO_WHATIF)/logs
+	@set -e; grep -v -e '^#' -e '^ *$$' eco/$(TECO)/whatif | while read -r name net resistance capacitance title; do \
+	    echo "teco_whatif: $$name: $$title"; \
+	    python3 scripts/spef_scale_net.py --net $$net --resistance $$resistance --capacitance $$capacitance \
+	        --out $(TECO_WHATIF)/$$name $(call TECO_SPEFS,$(TECO_ROUTED)); \
+	    $(TECO_ENV) ECO_SPEF=$(TECO_ROUTED) WHATIF_SPEF=$(TECO_WHATIF)/$$name WHATIF_REPORT=$(TECO_WHATIF)/$$name.rpt \
+	        WHATIF_TITLE="$$title ($$net: resistance x $$resistance, wire capacitance x $$capacitance)" \
+	        $(LAYPNR) -exit -no_splash -threads $(TECO_THREADS) -log $(TECO_WHATIF)/logs/$$name.log \
+	        flow/stages/timing_eco_whatif.tcl; \
+	    rm -rf $(TECO_WHATIF)/$$name; \
+	    sed -n '/^Worst slack/,/^$$/p' $(TECO_WHATIF)/$$name.rpt | head -n 6; \
+	    grep '^Setup endpoints' $(TECO_WHATIF)/$$name.rpt; \
+	done
