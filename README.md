@@ -170,6 +170,9 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make signoff` | the layouts of release 1.1, ECO 1 and ECO 2 if they are missing, then the full sign-off run of each (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
+`make ci` writes about 6 GB there, and `.ci/run` stops at once with less
+than 10 GB free (`CI_REQUIRED_GB` sets the figure); `make signoff` with
+all three layouts takes about 16 GB.
 
 ## Documents
 
