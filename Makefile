@@ -203,7 +203,7 @@ teco_measure:
 	-signoff run $(TECO_CONFIG) -D layout=$(ECO_FLOW) --only timing,power -j $(THREADS) --out $(TECO_MEASURE)
 
 teco_correlation:
-	python3 scripts/timer_correlation.py --report $(TECO_FLOW)/reports/eco.rpt \
+	python3 scripts/timer_correlation.py --report $(TECO_FLOW)/reports/eco_capture.rpt \
 	    --title "Worst slack of the start database" --signoff $(TECO_MEASURE)/report.json --causes eco/eco2/timer_causes
 	python3 scripts/timer_correlation.py --report $(TECO_FLOW)/reports/eco_check.rpt \
 	    --title "Worst slack of the routed ECO" --signoff $(BUILD)/signoff/$(DESIGN)_eco2/report.json \

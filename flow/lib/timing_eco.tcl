@@ -317,6 +317,111 @@ proc teco_hold_cell {short cells} {
 }
 
 # ----------------------------------------------------------------------
+# Capture registers of macro read paths
+# ----------------------------------------------------------------------
+
+# Registers that capture a setup path under the margin starting at a
+# macro's output, over the scenes of the given roles: a list of
+# {instance master slack startpoint}, worst first. A path from a macro
+# into a register has no cell between them to size, so the register's
+# own setup time is what an edit can change. Only registers whose master
+# is one of from_masters are listed, each once, on its data pin d_pin.
+proc teco_capture_registers {roles margin d_pin from_masters} {
+    global corners
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach {scene mode role kit_corner} $corners(scenes) {
+        if {$role ni $roles} {
+            continue
+        }
+        foreach path [find_timing_paths -path_delay max -sort_by_slack -slack_max $margin \
+                          -group_path_count 100000 -endpoint_path_count 1 -scene $scene] {
+            set start [get_property $path startpoint]
+            set end [get_property $path endpoint]
+            if {[get_property $start is_port] || [get_property $end is_port]} {
+                continue
+            }
+            set start_inst [[sta::sta_to_db_pin $start] getInst]
+            set end_iterm [sta::sta_to_db_pin $end]
+            set end_inst [$end_iterm getInst]
+            if {![[$start_inst getMaster] isBlock] || [[$end_iterm getMTerm] getName] ne $d_pin
+                    || [[$end_inst getMaster] getName] ni $from_masters} {
+                continue
+            }
+            set name [$end_inst getName]
+            set slack [get_property $path slack]
+            if {![dict exists $found $name] || [lindex [dict get $found $name] 1] > $slack} {
+                dict set found $name [list [[$end_inst getMaster] getName] $slack [get_full_name $start]]
+            }
+        }
+    }
+    set registers {}
+    dict for {name item} $found {
+        lappend registers [list $name {*}$item]
+    }
+    return [lsort -real -index 2 $registers]
+}
+
+# Gives a register a master with more pins (a register with set and
+# reset for one with reset alone), keeping its name, place, orientation
+# and every connection. The new master must have each pin that the old
+# one connects and be no wider; a narrower one leaves its right end to
+# fill. The row index is kept up to date. Returns the new instance.
+proc teco_swap_register {rows_name name new_master_name fill_masters} {
+    upvar $rows_name rows
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set new_master [[ord::get_db] findMaster $new_master_name]
+    if {$inst eq "NULL" || $new_master eq "NULL"} {
+        error "teco: no instance $name or no master $new_master_name"
+    }
+    set old_master [$inst getMaster]
+    set old_width [$old_master getWidth]
+    set new_width [$new_master getWidth]
+    if {$new_width > $old_width} {
+        error "teco: $new_master_name is wider than [$old_master getName] of [plain_name $name]"
+    }
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
+    set kept [$inst isDoNotTouch]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[$new_master findMTerm $pin] eq "NULL"} {
+            error "teco: $new_master_name has no pin $pin for [plain_name $name]"
+        }
+        lappend connections $pin $net
+    }
+    lassign $location x y
+    set row_y [[$inst getBBox] yMin]
+    dict set rows $row_y [lsearch -all -inline -not -exact [dict get $rows $row_y] $inst]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $new_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch $kept
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
+    foreach {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+    }
+    dict lappend rows $row_y $inst
+    if {$new_width < $old_width} {
+        set box [$inst getBBox]
+        teco_refill rows $row_y [$box xMax] [expr {[$box xMin] + $old_width}] $orient $fill_masters
+    }
+    return $inst
+}
+
+# ----------------------------------------------------------------------
 # Rows and fill
 # ----------------------------------------------------------------------
 

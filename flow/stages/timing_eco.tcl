@@ -26,6 +26,37 @@ set block [ord::get_db_block]
 set report $flow(results)/reports/eco.rpt
 file delete $report
 
+set start_places [dict create]
+foreach inst [$block getInsts] {
+    dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------
+# Capture registers, from the list of the capture stage
+# ----------------------------------------------------------------------
+
+# Each register of the list takes its new cell in place before the timer
+# reads the parasitics, which name its pins as before. Its set pin is
+# tied after the router has started below; until then it is open, which
+# the timer reads as no check.
+set ::teco_rows [teco_row_index]
+set captures {}
+set channel [open $::env(ECO_CAPTURE) r]
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    lassign $line name master new_master slack start
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+        error "teco: the capture list names $name as $master, which the start database does not hold"
+    }
+    teco_swap_register ::teco_rows $name $new_master $final(fill_cells)
+    lappend captures [list $name $master $new_master $slack $start]
+}
+close $channel
+puts "teco: [llength $captures] capture registers take their new cell"
+
 # ----------------------------------------------------------------------
 # Timer: every mode at the slow, typical and fast corners
 # ----------------------------------------------------------------------
@@ -36,18 +67,13 @@ set scenes [teco_scenes {func func_aged shift shift_aged} \
                 {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}]
 teco_timer $scenes $libraries $::env(ECO_SPEF)
 
-set start_places [dict create]
-foreach inst [$block getInsts] {
-    dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-flow_report_scenes $report "Slack of the start database" 10
-teco_report_table $report "Worst slack of the start database by mode and corner in ns, for comparison with sign-off"
+flow_report_scenes $report "Slack with the capture registers' new cells" 10
+teco_report_table $report "Worst slack with the capture registers' new cells by mode and corner in ns"
 
 # ----------------------------------------------------------------------
 # Decisions from the path list
 # ----------------------------------------------------------------------
 
-set ::teco_rows [teco_row_index]
 set ::teco_fill_masters $final(fill_cells)
 set setup_margin [expr {$eco_margin(setup) + $eco_guard(setup)}]
 set hold_margin  [expr {$eco_margin(hold) + $eco_guard(hold)}]
@@ -80,6 +106,35 @@ set rows [teco_row_index]
 set commands {}
 set grown {}
 set relocated {}
+
+# Capture registers: each pin is connected again, so that the router
+# routes the nets to the new cell's pins, and the set pin gets a tie-high
+# cell of its own, which is placed in the fill below.
+lassign $eco_capture(tie) tie_master tie_pin
+set index 0
+foreach capture $captures {
+    lassign $capture name master new_master
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $net
+        eco_touch $net
+    }
+    lappend commands [list teco_swap_register [plain_name $name] $new_master]
+    set tie_name ${::eco_name}_tie_$index
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $tie_name]
+    set tie_net [odb::dbNet_create $block ${tie_name}_net]
+    [$tie findITerm $tie_pin] connect $tie_net
+    [$inst findITerm $eco_capture(set_pin)] connect $tie_net
+    lappend ::eco_cells $tie
+    eco_touch $tie_net
+    lappend commands [list connect_tie $tie_master $tie_name [plain_name $name]/$eco_capture(set_pin)]
+    incr index
+}
 foreach size $sizes {
     lassign $size name master next gain endpoint
     set inst [$block findInst $name]
@@ -175,6 +230,14 @@ dict for {name start_place} $start_places {
     }
 }
 
+# Fill that this stage added and a new cell then took is no start cell.
+set removed_start_fill 0
+foreach fill $::eco_removed_fill {
+    if {[dict exists $start_places $fill]} {
+        incr removed_start_fill
+    }
+}
+
 # ----------------------------------------------------------------------
 # Checks, report and database
 # ----------------------------------------------------------------------
@@ -200,6 +263,11 @@ foreach size $sizes {
     puts $channel [format "  %-34s %-22s -> %-22s %+.3f ns  %-6s %s" $name $master $next $gain \
                        [expr {$side eq "" ? "moved" : $side}] $endpoint]
 }
+puts $channel "\nCapture registers given a new cell (start slack from the capture stage)"
+foreach capture $captures {
+    lassign $capture name master new_master slack start
+    puts $channel [format "  %-50s %-18s -> %-16s %+.4f ns  from %s" [plain_name $name] $master $new_master $slack $start]
+}
 puts $channel "\nSetup endpoints under [format %.3f $setup_margin] ns with no stage that a size improves: [llength $setup_left]"
 foreach endpoint $setup_left {
     puts $channel "  $endpoint"
@@ -213,18 +281,18 @@ puts $channel "\nCommands of the edits"
 foreach command $commands {
     puts $channel "  $command"
 }
-puts $channel [format "\nSized %d (grown on the right %d, on the left %d, relocated %d), new cells %d, touched nets %d" \
-                   [llength $sizes] [llength [lsearch -all -index 1 $grown right]] \
+puts $channel [format "\nCapture registers %d; sized %d (grown on the right %d, on the left %d, relocated %d), new cells %d, touched nets %d" \
+                   [llength $captures] [llength $sizes] [llength [lsearch -all -index 1 $grown right]] \
                    [llength [lsearch -all -index 1 $grown left]] [llength $relocated] \
                    [llength $::eco_cells] [llength $::eco_nets]]
 puts $channel [format "Fill removed %d, fill added %d" [llength $::eco_removed_fill] [llength $::eco_added_fill]]
 puts $channel "Start cells moved: [llength $moved] [join $moved { }]"
-puts $channel [format "Start cells resized %d, removed %d (fill %d)" $resized $removed [llength $::eco_removed_fill]]
+puts $channel [format "Start cells resized %d, removed %d (start fill taken by new cells %d)" $resized $removed $removed_start_fill]
 puts $channel [format "Router violations %d, DRC markers %d, wiring faults %d, antenna violations %d, routed %d" \
                    $violations $markers $wiring $antennas $routed]
 close $channel
 
-if {$removed != [llength $::eco_removed_fill] || $markers > 0 || $wiring > 0 || $antennas > 0 || !$routed} {
+if {$removed != $removed_start_fill || $markers > 0 || $wiring > 0 || $antennas > 0 || !$routed} {
     flow_save eco_failed
     error "timing_eco: the routed ECO misses its checks (see [file tail $report])"
 }
