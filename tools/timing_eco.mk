@@ -49,11 +49,19 @@ ifneq ($(abspath $(ECO_FLOW)),$(abspath $(TECO_FLOW)))
 $(call TECO_SPEFS,$(TECO_START)) &: $(TECO_BASE)/final.def flow/stages/handoff_parasitics.tcl
 	$(call teco_parasitics,$(TECO_BASE)/final.def,$(TECO_START))
 
-$(TECO_FLOW)/eco_routed.odb: $(TECO_BASE)/final.odb $(call TECO_SPEFS,$(TECO_START)) \
-        flow/stages/timing_eco.tcl flow/lib/timing_eco.tcl flow/lib/eco.tcl eco/$(TECO)/edit.tcl \
+$(TECO_FLOW)/capture.txt: $(TECO_BASE)/final.odb $(call TECO_SPEFS,$(TECO_START)) \
+        flow/stages/timing_eco_capture.tcl flow/lib/timing_eco.tcl eco/$(TECO)/edit.tcl \
         flow/lib/closing.tcl tools/pnr_hooks.tcl $(wildcard constraints/*.sdc constraints/grade/*.tcl)
 	@mkdir -p $(TECO_FLOW)/logs
 	$(TECO_ENV) ECO_SPEF=$(TECO_START) $(LAYPNR) -exit -no_splash -threads $(TECO_THREADS) \
+	    -log $(TECO_FLOW)/logs/eco_capture.log flow/stages/timing_eco_capture.tcl
+
+$(TECO_FLOW)/eco_routed.odb: $(TECO_BASE)/final.odb $(call TECO_SPEFS,$(TECO_START)) $(TECO_FLOW)/capture.txt \
+        flow/stages/timing_eco.tcl flow/lib/timing_eco.tcl flow/lib/eco.tcl eco/$(TECO)/edit.tcl \
+        flow/lib/closing.tcl tools/pnr_hooks.tcl $(wildcard constraints/*.sdc constraints/grade/*.tcl)
+	@mkdir -p $(TECO_FLOW)/logs
+	$(TECO_ENV) ECO_SPEF=$(TECO_START) ECO_CAPTURE=$(TECO_FLOW)/capture.txt \
+	    $(LAYPNR) -exit -no_splash -threads $(TECO_THREADS) \
 	    -log $(TECO_FLOW)/logs/eco.log flow/stages/timing_eco.tcl
 
 $(TECO_FLOW)/eco_routed.def: $(TECO_FLOW)/eco_routed.odb
