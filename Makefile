@@ -227,8 +227,12 @@ ci-eco2_equivalence ci-eco2_scan_shift ci-eco2_reset_xcheck_netlist ci-eco2_benc
 
 # ECO 2 grows cells into the fill beside them and places new ones in
 # the fill, so the routed layout is held to the targets as ECO 1's is.
+# Its capture registers take the scan cell with set and reset
+# (eco_capture(cells) in eco/eco2/edit.tcl), which the chains then hold.
+TECO_REGISTERS = sg13g2_sdfbbp_1
 ci-eco2_floorplan:
-	python3 scripts/check_floorplan.py --placed $(PNR_OUT)/6_detail_place.def --routed $(TECO_FLOW)/final.def
+	python3 scripts/check_floorplan.py --placed $(PNR_OUT)/6_detail_place.def --routed $(TECO_FLOW)/final.def \
+	    --registers $(TECO_REGISTERS)
 
 ci-eco2_clocks ci-eco2_trunks: ci-eco2_%:
 	$(MAKE) ci-$* PNR_OUT=$(TECO_FLOW)

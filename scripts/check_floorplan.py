@@ -266,7 +266,8 @@ def check_macros(report, design, library, floorplan, site):
     return boxes, north, south, column
 
 
-def check_keepouts(report, design, floorplan, scan, boxes, rows_of, column, serving=(), later=None):
+def check_keepouts(report, design, floorplan, scan, boxes, rows_of, column, serving=(), later=None,
+                   extra_registers=()):
     halo_x, halo_y = float(floorplan["halo_x"]), float(floorplan["halo_y"])
     too_close = set()
     for row_x0, row_y, row_x1 in design.rows:
@@ -293,7 +294,7 @@ def check_keepouts(report, design, floorplan, scan, boxes, rows_of, column, serv
     report.check(narrow > 0 and covered == narrow,
                  "%d of %d narrow gaps between line-store macros under hard placement blockages" % (covered, narrow))
 
-    registers = register_masters(scan)
+    registers = register_masters(scan, extra_registers)
     for name in column:
         wrapper = plain(name).split(".")[0]
         x0, y0, x1, y1 = boxes[name]
@@ -381,12 +382,12 @@ def check_pins(report, design, library, pins, flow, boxes, south):
     report.check(clocks and not wrong, "clock pins on %s" % pins["clock_layer"] + (": " + ", ".join(wrong) if wrong else ""))
 
 
-def register_masters(scan):
-    return set(tcl_words(scan["swap"]))
+def register_masters(scan, extra=()):
+    return set(tcl_words(scan["swap"])) | set(extra)
 
 
-def check_chains(report, design, library, scan):
-    registers = register_masters(scan)
+def check_chains(report, design, library, scan, extra_registers=()):
+    registers = register_masters(scan, extra_registers)
     flops = {n for n, c in design.components.items() if c["master"] in registers}
     pin_net = {}
     loads = collections.defaultdict(list)
@@ -512,6 +513,9 @@ def main():
                     "exits 1 when a target is missed or a file can't be read.")
     parser.add_argument("--block", default="baldachin")
     parser.add_argument("--results", help="flow output folder (default build/BLOCK/flow)")
+    parser.add_argument("--registers", nargs="*", default=[],
+                        help="register masters that a later stage puts in beside those of the scan swap "
+                             "(an ECO's capture registers)")
     parser.add_argument("--start", help="DEF that placement starts from (default: after the scan swap)")
     parser.add_argument("--placed", help="DEF of the placed design")
     parser.add_argument("--routed", help="routed DEF, checked in place of the placed design; the placed DEF then "
@@ -544,9 +548,9 @@ def main():
         boxes, north, south, column = check_macros(report, placed, library, settings["floorplan"],
                                                    settings["flow"]["site"])
         check_keepouts(report, placed, settings["floorplan"], settings["scan"], boxes, [north, south], column,
-                       tcl_words(settings["flow"].get("wrapper_cells", "")), later)
+                       tcl_words(settings["flow"].get("wrapper_cells", "")), later, args.registers)
         check_pins(report, placed, library, settings["pins"], settings["flow"], boxes, south)
-        check_chains(report, placed, library, settings["scan"])
+        check_chains(report, placed, library, settings["scan"], args.registers)
     except Exception as error:
         print("FAIL  could not run the check: %s: %s" % (type(error).__name__, error))
         return 1
