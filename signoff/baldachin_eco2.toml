@@ -46,7 +46,7 @@ lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p3
 [frozen]
 start  = "build/eco1/flow/final.def"
 keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "ECO 2 changes no logic: it sizes drivers in place and adds delay cells on register data pins, which the logic check allows as sizes and buffers; no start cell moves and the clock trees are release 1.2's"
+reason = "ECO 2 changes no logic: it sizes drivers in place, adds delay cells on register data pins, and gives SRAM read registers the scan cell with set and reset with the set held high by a tie cell; no start cell moves and the clock trees are release 1.2's"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -231,15 +231,17 @@ figure = "hold_slack_ns"
 min    = 0.050
 
 # ECO 2 sizes eight drivers of the setup paths, each growing into the
-# fill on its right, and gives 121 register data pins short of hold a
-# delay cell (stage report of ECO 2). No start cell moves.
+# fill on its right, gives the 56 registers that capture SRAM read paths
+# under the margin the scan cell with set and reset in place (each with
+# a tie-high cell on its set pin), and gives 121 register data pins short
+# of hold a delay cell (stage report of ECO 2). No start cell moves.
 [[goal]]
 figure = "cells_added"
-max    = 121
+max    = 177
 
 [[goal]]
 figure = "cells_resized"
-max    = 8
+max    = 64
 
 [[goal]]
 figure = "cells_moved"
