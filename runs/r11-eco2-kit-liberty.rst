@@ -6,6 +6,10 @@
 r11 ECO 2, sign-off on the kit's Liberty, release 1.3
 ==========================================================
 
+Note: this run's ECO 2 layout left the setup goal open and did not land;
+run r12 (``runs/r12-eco2-capture-registers.rst``) adds the capture
+registers to ECO 2, and its layout is release 1.3.
+
 Releases 1.1 and 1.2 were signed off with the flow platform's copy of the
 standard-cell Liberty (revision 0.1.3), while the kit carries revision
 0.1.4, which synthesis and the flow read (review row P25). This run moves

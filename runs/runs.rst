@@ -17,8 +17,10 @@ are sign-off's. Runs r08 and r09, from clean checkouts, are releases 1.0
 and 1.1. Run r10 is release 1.1 rebuilt with its first functional ECO
 (ECO 1) on the routed database, release 1.2; its area is the ECO
 layout's. Run r11 adds the timing ECO (ECO 2) that moves sign-off to the
-kit's standard-cell Liberty, release 1.3; its slacks are timed with the
-kit's copy, those of r08 to r10 with the flow platform's. The trials of the area recovery (t1 to t8), the rejected ones
+kit's standard-cell Liberty and left its setup goal open; run r12 gives
+the SRAM read paths' capture registers a cell with a shorter setup time
+and is release 1.3. The slacks of r11 and r12 are timed with the kit's
+copy, those of r08 to r10 with the flow platform's. The trials of the area recovery (t1 to t8), the rejected ones
 among them, are tabled in the record of r09.
 
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================
@@ -35,4 +37,5 @@ r08   aa24a76  sign-off      +0.071    0          +0.081    0         0      2.0
 r09   ac0abcb  sign-off      +0.037    0          +0.050    0         0      1.900        SIGNOFF PASS, release 1.1
 r10   1fccf5b  sign-off      +0.037    0          +0.050    0         0      1.900        SIGNOFF PASS of ECO 1, release 1.2
 r11   d4636e2  sign-off      +0.028    0          +0.052    0         0      1.902        ECO 2 on the kit's Liberty, release 1.3
+r12   97ec1bb  sign-off      +0.045    0          +0.052    0         0      1.903        SIGNOFF PASS of ECO 2, release 1.3
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================

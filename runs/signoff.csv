@@ -34,7 +34,7 @@ baldachin_eco1,wire_length_um,6.61155e+06
 baldachin_eco2,bench_echoes_per_kcycle,1000
 baldachin_eco2,bench_mix_from_ns,8676
 baldachin_eco2,bench_mix_to_ns,56716
-baldachin_eco2,cell_area_um2,1.90212e+06
+baldachin_eco2,cell_area_um2,1.90252e+06
 baldachin_eco2,core_area_um2,4.96151e+06
 baldachin_eco2,die_area_um2,5.05969e+06
 baldachin_eco2,excepted_endpoints,21032
@@ -42,8 +42,8 @@ baldachin_eco2,exceptions,8
 baldachin_eco2,hold_slack_ns,0.051847
 baldachin_eco2,max_delays_ns,7
 baldachin_eco2,period_ns,7.692
-baldachin_eco2,power_mw,131.177
-baldachin_eco2,setup_slack_ns,0.028154
+baldachin_eco2,power_mw,131.23
+baldachin_eco2,setup_slack_ns,0.045481
 baldachin_eco2,synth_cells,98277
 baldachin_eco2,timed_endpoints,140806
-baldachin_eco2,wire_length_um,6.61302e+06
+baldachin_eco2,wire_length_um,6.61361e+06
