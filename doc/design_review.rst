@@ -137,11 +137,12 @@ P23  major     the three hand-off SPEF files held the        one extraction as s
 P24  minor     the integration notes said the block's own    they state what the slow model carries, as    integration notes 3.3,
                models had not been built, which make         read from it: the grade's derates in the      run r10
                handoff builds                                timing checks only
-P25  major     sign-off times the cells with the flow        release 1.3: sign-off, the hand-off views     signoff/baldachin_eco2.toml,
-               platform's Liberty (revision 0.1.3), the      and their read-back use the kit's copy at     make handoff read-back,
-               kit's own copy (0.1.4) gives -0.073 ns func   every corner, and ECO 2 closes the            run r11 (release 1.2 kept
-               setup at slow on the same layout and          difference on ECO 1's routed database         the platform copy, run r10)
-               parasitics                                    (8 cells sized, 121 delay cells)
+P25  major     sign-off times the cells with the flow        release 1.3: sign-off, the hand-off views     signoff/baldachin_eco2.toml;
+               platform's Liberty (revision 0.1.3), the      and their read-back use the kit's copy at     make handoff read-back;
+               kit's own copy (0.1.4) gives -0.073 ns func   every corner, and ECO 2 closes the            runs r11 and r12 (release
+               setup at slow on the same layout and          difference on ECO 1's routed database (8      1.2 kept the platform copy,
+               parasitics                                    cells sized, 56 capture registers on a cell   run r10)
+                                                             with a shorter setup time, 121 delay cells)
 P26  major     the flow's own timer accepted the 1.2 layout  the timing ECO extracts as sign-off does     run r11 (stage report, timer
                with the kit's Liberty (+0.029 ns, the        and times each corner with that corner's      correlation); the frozen
                scorer path at +0.042), where sign-off with   scaled parasitics; a next full flow should    flow of release 1.1 is not
@@ -150,12 +151,21 @@ P26  major     the flow's own timer accepted the 1.2 layout  the timing ECO extr
                rules' nominal capacitance, sign-off at 1.12
                times it (the scorer path: +0.144 ns at
                nominal, -0.073 at 1.12)
-P27  major     with the kit's Liberty the SRAM read paths    none within the ECO's rules: the paths have   signoff/pending, run r11
-               of line-store slot 2 (banks 0 and 3) read     no cell to size, a faster capture register
-               +0.028 ns, under the +0.037 ns margin of      gains 0.0002 ns, and the clock trees are
-               release 1.2; the kit's pin capacitances       frozen; the setup target stays open
-               move the SRAM's clock 0.019 ns later and the
-               capture leaf 0.024 ns earlier
+P27  major     with the kit's Liberty the SRAM read paths    the paths have no cell to size and the clock  sign-off setup goal, frozen
+               of line-store slot 2 (banks 0 and 3) read     trees are frozen, so ECO 2 shortens the       logic and placement,
+               +0.028 ns, under the +0.037 ns margin of      capture register's setup time: each register  equivalence, scan shift,
+               release 1.2; the kit's pin capacitances move  that captures an SRAM read path under +0.047  floorplan check, run r12;
+               the SRAM's clock 0.019 ns later and the       ns (56) takes sg13g2_sdfbbp_1 in place,       make teco_whatif
+               capture leaf 0.024 ns earlier                 whose setup at D is 0.21 to 0.26 ns against
+                                                             0.32 to 0.34, with SET_B on a tie-high cell
+                                                             of its own; setup +0.045 ns. Three attempts
+                                                             that missed (run r11): a stronger capture
+                                                             register (+0.0002 ns), a buffer (costs 0.11
+                                                             ns), registers moved onto the SRAM pins (at
+                                                             most 0.012 ns, moves clock sinks); a wire
+                                                             without resistance on the SRAM's clock tap
+                                                             net reached only +0.034 ns (what-if, run
+                                                             r12)
 P28  minor     a first timing of the 1.2 layout with the     ECO 2 gives each register data pin under      run r11 (stage report)
                kit's Liberty counted 96 hold endpoints       the margin a delay cell where its setup
                under +0.050 ns, all scan data pins; there    slack takes one (the stage checks twice the
@@ -168,6 +178,10 @@ P29  minor     the place-and-route timer differs from        the causes are name
                is picked from its own clock arrivals, and    between registers and from SRAMs agree
                it gives the port driver no delay on the      within 0.0007 ns
                rst_core_n release path
+P30  minor     the landing run of release 1.3 ran out of     .ci/run checks the free space under build/    seen to fail with
+               disk in the release flow's global route, and  first and stops with the figures below 10 GB  CI_REQUIRED_GB=100000;
+               the later steps then failed on missing        (a run writes about 6 GB); the README gives   landing run, run r12
+               files, which hid the cause                    the space that make ci and make signoff need
 ===  ========  ============================================  ============================================  ===========================
 
 The crossing FIFO's reset handshake of releases 1.0 and 1.1 assumed that

@@ -633,7 +633,9 @@ every path through a new cell must keep at least the worst setup and hold
 slack of the release at sign-off. It is signed off with the release's
 limits and modes, against a frozen table of the released layout.
 
-A timing ECO changes no logic: it sizes cells in place and adds delay
+A timing ECO changes no logic: it sizes cells in place, gives a register
+a cell of the same function with a shorter setup time (a scan cell with
+set and reset whose set is held inactive by a tie cell), and adds delay
 cells on the released routed database, decided from a timer that times
 the layout as sign-off does, and it is signed off against a frozen table
 of the layout it starts from, with the release's clock trees unchanged.
@@ -646,12 +648,15 @@ ECO    Release   Change                                      New cells  Register
 1      1.2       reset handshake of the crossing FIFO        3          none added; the hold
                  (section 7)                                            synchronizer and the request
                                                                         register changed
-2      1.3       timing with the kit's standard-cell         121        none; 8 cells sized in place
-                 Liberty (revision 0.1.4) at every corner
+2      1.3       timing with the kit's standard-cell         177        none added; 8 cells sized in
+                 Liberty (revision 0.1.4) at every corner               place; the 56 read registers of
+                                                                        SRAM read paths under the
+                                                                        margin on sg13g2_sdfbbp_1
 =====  ========  ==========================================  =========  ==============================
 
 ECO 1 adds no register, so the 16 scan chains of section 11.3 are those of
 release 1.1. Its three cells sit between registers of the chains and
 leave every scan connection where it was. ECO 2 adds no register either;
 113 of its delay cells sit in scan connections (between a register and
-the scan data pin of the next), which keeps the chains' order.
+the scan data pin of the next), which keeps the chains' order, and its 56
+read registers keep their place in the chains with their new cell.

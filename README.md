@@ -9,29 +9,29 @@ previous echo, runs a per-channel Viterbi search over zones, and sends one
 64-bit point per echo. It is one flat level, `baldachin`, on IHP SG13G2 at
 130 MHz on a long-life grade, with 15 SRAM macros.
 
-![Routed baldachin without fill, run r11 (release 1.3): SRAM macros in blue, standard cells in grey, clock trunks in red and tap nets in amber; the power grid is not drawn](doc/images/baldachin_layout.png)
+![Routed baldachin without fill, run r12 (release 1.3): SRAM macros in blue, standard cells in grey, clock trunks in red and tap nets in amber; the power grid is not drawn](doc/images/baldachin_layout.png)
 
 The picture is made by `make picture` (`scripts/layout_picture.py`) from
-the routed DEF of the ECO 2 layout of run r11.
+the routed DEF of the ECO 2 layout of run r12.
 
-**Status: release 1.3, signed off with the kit's standard-cell Liberty
-but for one open target.** Release 1.3 is release 1.2 with a timing ECO
-on its routed database (ECO 2, `eco/eco2`), which moves sign-off from
-the flow platform's copy of the standard-cell Liberty (revision 0.1.3)
-to the kit's own (revision 0.1.4) at every corner. With the kit's copy,
-release 1.2 missed setup by 0.073 ns and held +0.024 ns of aged hold;
-ECO 2 sizes eight drivers in place and gives 121 register data pins a
-delay cell, moves no cell and leaves the clock trees as they were. Run
-r11, from a clean checkout, rebuilt releases 1.1 and 1.2 and signed them
-off unchanged (`SIGNOFF PASS baldachin`, `SIGNOFF PASS baldachin_eco1`),
-and gave `SIGNOFF OPEN baldachin_eco2` for release 1.3: every check
-passes in all four modes, and one goal stays open in `signoff/pending`,
-setup +0.028 ns against the target of +0.037 ns (release 1.2's margin)
-on SRAM read paths that have no cell to size and whose margin the frozen
-clock trees set (review row P27). The project's checks pass on the ECO 2
-layout, the hand-off views are built with the kit's Liberty and read back
-within 0.0005 ns of sign-off, and the record is
-`runs/r11-eco2-kit-liberty.rst`. Release 1.2's ECO (ECO 1, `eco/eco1`)
+**Status: release 1.3, signed off with the kit's standard-cell
+Liberty.** Release 1.3 is release 1.2 with a timing ECO on its routed
+database (ECO 2, `eco/eco2`), which moves sign-off from the flow
+platform's copy of the standard-cell Liberty (revision 0.1.3) to the
+kit's own (revision 0.1.4) at every corner. With the kit's copy, release
+1.2 missed setup by 0.073 ns and held +0.024 ns of aged hold. ECO 2 sizes
+eight drivers in place, gives the 56 registers that capture SRAM read
+paths under the margin a scan cell with a shorter setup time (its set
+input tied high), and gives 121 register data pins a delay cell; it moves
+no cell and leaves the clock trees as they were. Run r12, from a clean
+checkout, rebuilt releases 1.1 and 1.2 and signed them off unchanged
+(`SIGNOFF PASS baldachin`, `SIGNOFF PASS baldachin_eco1`), and gave
+`SIGNOFF PASS baldachin_eco2` for release 1.3, with setup +0.045 ns and
+hold +0.052 ns. The project's checks pass on the ECO 2 layout, the
+hand-off views are built with the kit's Liberty and read back within
+0.0005 ns of sign-off, and the record is `runs/r12-eco2-capture-registers.rst`
+(run r11, `runs/r11-eco2-kit-liberty.rst`, is the first ECO 2 layout,
+which left setup at +0.028 ns). Release 1.2's ECO (ECO 1, `eco/eco1`)
 and the frozen RTL, constraints and flow of release 1.1 are kept as they
 are.
 
@@ -39,23 +39,23 @@ are.
 
 The targets are the specification's, with the release goals on cell area,
 instances and power, and the ECO's own. Every figure of release 1.3 is
-from run r11 (records in `runs/`), timed with the kit's standard-cell
+from run r12 (records in `runs/`), timed with the kit's standard-cell
 Liberty; release 1.2's are from run r10, timed with the platform's copy.
 
-| Target | Limit | Release 1.3 (r11, ECO 2 layout) |
+| Target | Limit | Release 1.3 (r12, ECO 2 layout) |
 |---|---|---|
 | Verdicts, configurations of 1.1 and 1.2 | SIGNOFF PASS, unchanged | SIGNOFF PASS, SIGNOFF PASS |
-| Verdict, ECO 2 configuration, four modes | SIGNOFF PASS with the same limits | SIGNOFF OPEN: all checks pass; the setup goal below is open |
+| Verdict, ECO 2 configuration, four modes | SIGNOFF PASS with the same limits | SIGNOFF PASS |
 | Standard-cell Liberty at sign-off | the kit's copy (0.1.4) at slow, typical and fast | the kit's copy at all three corners |
-| Setup, kit's Liberty, grade's derates | at least +0.037 ns in every mode | **+0.028 ns** (func and func_aged, SRAM read paths of line-store slot 2; open in `signoff/pending`); every path with a cell to size +0.047 ns or more before routing |
+| Setup, kit's Liberty, grade's derates | at least +0.037 ns in every mode | +0.045 ns (func and func_aged, slow corner: an SRAM read path of line-store slot 2 bank 3 whose register kept its cell, at +0.047 ns at the start) |
 | Hold, fast corner, fresh and aged | at least +0.050 ns in every mode | +0.079 ns fresh, +0.052 ns aged |
-| Frozen against the 1.2 layout | cells moved 0; clock tree, ports, logic, pins, pin order, outline unchanged | 0 moved, 8 resized in place, 121 added, 0 removed, 305 nets rerouted; the rest unchanged |
-| Size | at most 115,000 instances and 1,950,000 um2 of cells | 114,842 instances in the routed netlist, 1,902,124 um2 of cells |
-| Power | workload of the testbench, typical corner, kit's Liberty; at most 132.68 mW | 131.18 mW |
+| Frozen against the 1.2 layout | cells moved 0; clock tree, ports, logic, pins, pin order, outline unchanged | 0 moved, 64 resized in place (8 sizes, 56 capture registers), 177 added (121 delay cells, 56 tie cells), 0 removed, 526 nets rerouted; the rest unchanged |
+| Size | at most 115,000 instances and 1,950,000 um2 of cells | 114,898 instances in the routed netlist, 1,902,520 um2 of cells |
+| Power | workload of the testbench, typical corner, kit's Liberty; at most 132.68 mW | 131.23 mW |
 | Insertion delay | 3.0 ns clk_core, 2.7 ns clk_fe, slow corner | 2.057 ns, 1.393 ns (clock trees of release 1.1) |
 | Skew | 0.6 ns over every sink, macro clock pins included | clk_core 0.522 ns, clk_fe 0.217 ns |
 | Transition | 1.0 ns data, 0.5 ns clock; 150 ps clock at the typical corner | data 0.936 ns worst; clock 84 ps at the typical corner |
-| ECO timer against sign-off | within 0.010 ns per mode and corner, or the cause named | within 0.0007 ns at every mode and corner whose worst path runs between registers or from an SRAM (every hold, and setup at the slow corner); the other setup figures are input-port paths, 0.013 to 0.022 ns apart, causes named (review row P29) |
+| ECO timer against sign-off | within 0.010 ns per mode and corner, or the cause named | within 0.0007 ns at every mode and corner whose worst path runs between registers or from an SRAM (every hold, and setup at the slow corner); the other setup figures are input-port paths, 0.013 to 0.027 ns apart, causes named (review row P29) |
 | Hand-off read-back | within 0.010 ns per mode and corner, kit's Liberty | within 0.0005 ns at all 12 |
 | Outline | frozen at RTL freeze, die area at most 5,060,000 um2 | die 2,655.84 x 1,905.12 um (5,059,694 um2), unchanged |
 | Static IR drop | 3% per rail | 0.147% |
@@ -73,7 +73,7 @@ with the condition that `clk_core` runs while `rst_fe_n` is asserted.
 
 | Release | Commit | Run | Layout | Standard-cell Liberty at sign-off |
 |---|---|---|---|---|
-| 1.3 | tag v1.3 (layouts signed off at d4636e2) | r11 | release 1.2 with ECO 2, `build/eco2/flow/` | the kit's copy, 0.1.4 |
+| 1.3 | tag v1.3 (layouts signed off at 97ec1bb) | r12 | release 1.2 with ECO 2, `build/eco2/flow/` | the kit's copy, 0.1.4 |
 | 1.2 | tag v1.2 (layout signed off at 1fccf5b) | r10 | release 1.1 with ECO 1, `build/eco1/flow/` | the flow platform's copy, 0.1.3 |
 | 1.1 | ac0abcb | r09 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
 | 1.0 | aa24a76 | r08 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
@@ -112,17 +112,19 @@ sign-off configuration `signoff/baldachin_NAME.toml`, which has a
 |---|---|
 | `make eco ECO=NAME` | patched copy of the RTL and testbench in `build/NAME/src`, its synthesis (the equivalence reference), and the edit stage on the release's routed database, which places the new cells in the fill nearest their pins, routes the touched nets, times every path through the new cells and writes the database, DEF, GDS and netlists |
 | `make eco_checks ECO=NAME` | equivalence with the patched RTL, scan shift, four-state reset of the patched RTL and of the netlist, the ECO's cases on its netlist and, failing, on the release RTL, clock and trunk reports, breakdown |
-| `make teco` | ECO 2: extraction of ECO 1's layout as sign-off extracts, the edit stage (timing with the kit's Liberty at every corner, sizes and delay cells decided from the path list, placed in the fill, touched nets routed), a new extraction, the timing stage that writes the final database only with no negative slack and hold at +0.050 ns, and the GDS; `eco/eco2/edit.tcl` holds its margins and cells, and its stage report lists every edit as a command |
+| `make teco` | ECO 2: extraction of ECO 1's layout as sign-off extracts, the capture stage (the registers that capture SRAM read paths under the setup margin plus guard, from the timer's path list), the edit stage (those registers on the scan cell with the shorter setup time, their set pins tied high; timing with the kit's Liberty at every corner; sizes and delay cells decided from the path list, placed in the fill, touched nets routed), a new extraction, the timing stage that writes the final database only with no negative slack and hold at +0.050 ns, and the GDS; `eco/eco2/edit.tcl` holds its margins and cells, and its stage report lists every edit as a command |
 | `make teco_measure`, `make teco_correlation` | the sign-off measurement of ECO 1's layout with the kit's Liberty, and the comparison of the ECO timer with sign-off at every mode and corner, on the start and on the routed ECO, failing past 0.010 ns where `eco/eco2/timer_causes` names no cause |
+| `make teco_whatif` | what-if timings of the ECO 2 layout with one net's parasitics scaled (the cases of `eco/eco2/whatif`), each into `build/eco2/whatif/CASE.rpt`; run r12 used it on the first ECO 2 layout to bound what a wire on an SRAM's clock tap net could give |
 
 ## Known limits
 
 These stand beside the sign-off result:
 
-- Release 1.3's setup goal of +0.037 ns is open: with the kit's Liberty
-  the SRAM read paths of line-store slot 2 (banks 0 and 3) read
-  +0.028 ns, and a timing ECO with frozen clock trees has nothing on
-  them to change (review row P27, `signoff/pending`).
+- Release 1.3's setup margin on the SRAM read paths comes from the
+  capture registers' cell: 56 read registers use sg13g2_sdfbbp_1, which
+  the kit's Liberty marks dont_use (as it does the clock gates that the
+  flow instantiates), so synthesis and repair never pick it; it is placed
+  by name, with SET_B tied high (review row P27).
 - The release 1.1 flow times the slow corner at the extraction rules'
   nominal capacitance, where sign-off scales it by 1.12 (review row
   P26). Its scripts are frozen; a next full implementation should time
@@ -139,7 +141,7 @@ These stand beside the sign-off result:
 - ECO 1's testbench cases run at the nominal clock periods, one seed and
   five restart phases of `clk_core`; a stop one edge after the assertion
   is checked against bounds only.
-- The instance count of release 1.3 is 158 under its target of 115,000.
+- The instance count of release 1.3 is 102 under its target of 115,000.
   The count moves by about 1,000 between flow variants that differ only
   in the placement of a few tie cells (trials t6 and r09 of the r09
   record), so a change of the release flow may take it over; `make ci`
