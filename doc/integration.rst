@@ -31,7 +31,7 @@ releases 1.1 and 1.2). Each view is written in a session of its own, and
 made at the corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
 and in the four modes that sign-off times (func, func_aged, shift and
 shift_aged). The figures of this section come from ``make handoff`` on
-the ECO 2 layout of run r11 (release 1.3), after a sign-off run of that
+the ECO 2 layout of run r12 (release 1.3), after a sign-off run of that
 layout.
 
 The views are listed below.
@@ -103,7 +103,8 @@ included, and the unit stays 1 PF. Sign-off's own files keep the nominal
 numbers and carry the factor in their unit (``*C_UNIT 1.12 PF``), which a
 reader that takes the unit as 1 PF would lose.
 
-The scaling of each file and the total capacitance of all nets are given
+The scaling of each file and the total capacitance of all nets (the first
+ECO 2 layout, run r11; not read again for run r12) are given
 below.
 
 ================  ============  ============  ==================
@@ -199,25 +200,26 @@ figure of a mode and corner, if a view can't be built or read, if the timer
 or the database gives any warning or error, or if a read-back slack
 differs from sign-off's by more than 0.010 ns.
 
-The read-back of the ECO 2 layout of run r11 (release 1.3, the kit's
+The read-back of the ECO 2 layout of run r12 (release 1.3, the kit's
 Liberty) is given below in ns, with sign-off's figures. No difference
-reaches 0.0005 ns. The views of releases 1.1 and 1.2 (runs r09 and r10,
+shows at the report's 0.001 ns; the first ECO 2 layout (run r11) read
+back within 0.0005 ns. The views of releases 1.1 and 1.2 (runs r09 and r10,
 the platform's Liberty) read back within 0.0005 ns as well.
 
 ============  ================  ==============  =========  =============  =========
 Mode          Corner            Setup sign-off  Read-back  Hold sign-off  Read-back
 ============  ================  ==============  =========  =============  =========
-func          slow_1p08V_125C           +0.028     +0.028         +0.160     +0.160
+func          slow_1p08V_125C           +0.045     +0.045         +0.160     +0.160
 func          typ_1p20V_25C             +1.664     +1.664         +0.136     +0.136
 func          fast_1p32V_m40C           +2.347     +2.347         +0.079     +0.079
-func_aged     slow_1p08V_125C           +0.028     +0.028         +0.160     +0.160
-func_aged     typ_1p20V_25C             +1.601     +1.601         +0.094     +0.094
+func_aged     slow_1p08V_125C           +0.045     +0.045         +0.160     +0.160
+func_aged     typ_1p20V_25C             +1.606     +1.606         +0.094     +0.094
 func_aged     fast_1p32V_m40C           +2.307     +2.307         +0.052     +0.052
-shift         slow_1p08V_125C           +2.045     +2.044         +0.160     +0.160
+shift         slow_1p08V_125C           +2.044     +2.044         +0.160     +0.160
 shift         typ_1p20V_25C             +3.998     +3.998         +0.136     +0.136
 shift         fast_1p32V_m40C           +4.935     +4.935         +0.079     +0.079
-shift_aged    slow_1p08V_125C           +2.045     +2.044         +0.160     +0.160
-shift_aged    typ_1p20V_25C             +3.935     +3.935         +0.094     +0.094
+shift_aged    slow_1p08V_125C           +2.044     +2.044         +0.160     +0.160
+shift_aged    typ_1p20V_25C             +3.940     +3.940         +0.094     +0.094
 shift_aged    fast_1p32V_m40C           +4.895     +4.895         +0.052     +0.052
 ============  ================  ==============  =========  =============  =========
 
@@ -256,8 +258,8 @@ least trunk spacing to another net                        0.446 um            0.
 
 The clock report times with the kit's standard-cell Liberty, and the
 trees are those of release 1.1 in every later release. On the ECO 2 layout
-of run r11 it gives the same figures but the ``clk_core`` skew over every
-sink, 0.522 ns.
+of runs r11 and r12 it gives the same figures but the ``clk_core`` skew
+over every sink, 0.522 ns.
 
 The timing models carry the clock tree delays of the kit's corners
 without the grade's derate (section 3.3), so a chip that balances its

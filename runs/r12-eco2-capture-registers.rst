@@ -213,7 +213,11 @@ modes and corners each, 0 failures; slow-corner setup and every hold
 agree within 0.0007 ns, and the setup differences over 0.010 ns are the
 input-port paths that ``eco/eco2/timer_causes`` names.
 
-HANDOFF_RESULT
+``make handoff`` ran in the release clone after the sign-off run and
+built the views from the ECO 2 layout with the kit's Liberty (114,898
+instances in the netlist). Its read-back equals sign-off to the printed
+0.001 ns in every mode at every corner (integration notes, section 2.4):
+setup +0.045 ns in func at slow, hold +0.052 ns in func_aged at fast.
 
 ``.ci/run`` on a clean clone of commit 97ec1bb with an empty home and
 build folder, run beside the release run, passed 32 of 32 steps in

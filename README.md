@@ -28,8 +28,8 @@ checkout, rebuilt releases 1.1 and 1.2 and signed them off unchanged
 (`SIGNOFF PASS baldachin`, `SIGNOFF PASS baldachin_eco1`), and gave
 `SIGNOFF PASS baldachin_eco2` for release 1.3, with setup +0.045 ns and
 hold +0.052 ns. The project's checks pass on the ECO 2 layout, the
-hand-off views are built with the kit's Liberty and read back within
-0.0005 ns of sign-off, and the record is `runs/r12-eco2-capture-registers.rst`
+hand-off views are built with the kit's Liberty and read back equal to
+sign-off at the report's 0.001 ns, and the record is `runs/r12-eco2-capture-registers.rst`
 (run r11, `runs/r11-eco2-kit-liberty.rst`, is the first ECO 2 layout,
 which left setup at +0.028 ns). Release 1.2's ECO (ECO 1, `eco/eco1`)
 and the frozen RTL, constraints and flow of release 1.1 are kept as they
@@ -56,7 +56,7 @@ Liberty; release 1.2's are from run r10, timed with the platform's copy.
 | Skew | 0.6 ns over every sink, macro clock pins included | clk_core 0.522 ns, clk_fe 0.217 ns |
 | Transition | 1.0 ns data, 0.5 ns clock; 150 ps clock at the typical corner | data 0.936 ns worst; clock 84 ps at the typical corner |
 | ECO timer against sign-off | within 0.010 ns per mode and corner, or the cause named | within 0.0007 ns at every mode and corner whose worst path runs between registers or from an SRAM (every hold, and setup at the slow corner); the other setup figures are input-port paths, 0.013 to 0.027 ns apart, causes named (review row P29) |
-| Hand-off read-back | within 0.010 ns per mode and corner, kit's Liberty | within 0.0005 ns at all 12 |
+| Hand-off read-back | within 0.010 ns per mode and corner, kit's Liberty | no difference at the report's 0.001 ns, at all 12 |
 | Outline | frozen at RTL freeze, die area at most 5,060,000 um2 | die 2,655.84 x 1,905.12 um (5,059,694 um2), unchanged |
 | Static IR drop | 3% per rail | 0.147% |
 | DRC, LVS, antennas | no violation, no waiver | pass, pass, pass |
