@@ -104,13 +104,13 @@ reason = "Gray drop count into clk_core, forced to 0 during the core's hold"
 scheme = "synchroniser"
 from   = ["u_cdc_fifo.write_reset_q"]
 stages = 2
-reason = "write-side reset indication into clk_core, whose stages reset high and raise the core's hold"
+reason = "write-side reset indication into clk_core, the request of the reset handshake, whose stages reset high and raise the core's hold"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc_fifo.core_hold_q"]
 stages = 2
-reason = "core hold indication into clk_fe, whose stages reset high so the write side waits for the hold to fall"
+reason = "core hold indication into clk_fe, whose stages reset low so that only a hold raised after the write-side reset counts as the acknowledgement"
 
 [[crossing]]
 scheme = "synchroniser"
