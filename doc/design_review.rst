@@ -14,7 +14,11 @@ it, working concrete cases through the requirements and the plan. A second
 set of cases (S1 to S6) was read from the plan later, and the project added
 its own (P1 to P19) while writing the specification, closing the layout and
 recovering its area, P20 to P25 with the first ECO after release
-(release 1.2), and P26 to P29 with the second (release 1.3).
+(release 1.2), and P26 to P30 with the second (release 1.3). Release 2.0's
+clock gating plan was reviewed by one reviewer with no part in it (G1 to
+G4, with G5 found on reading release 1.3), and its specification section
+by another who read only the requirements and the specification (V1 to
+V8).
 Each row gives the failing case, its severity, the fix and the test or run
 that covers it. Test names are runs of the top-level testbench.
 
@@ -143,7 +147,7 @@ P25  major     sign-off times the cells with the flow        release 1.3: sign-o
                setup at slow on the same layout and          difference on ECO 1's routed database (8      1.2 kept the platform copy,
                parasitics                                    cells sized, 56 capture registers on a cell   run r10)
                                                              with a shorter setup time, 121 delay cells)
-P26  major     the flow's own timer accepted the 1.2 layout  the timing ECO extracts as sign-off does     run r11 (stage report, timer
+P26  major     the flow's own timer accepted the 1.2 layout  the timing ECO extracts as sign-off does      run r11 (stage report, timer
                with the kit's Liberty (+0.029 ns, the        and times each corner with that corner's      correlation); the frozen
                scorer path at +0.042), where sign-off with   scaled parasitics; a next full flow should    flow of release 1.1 is not
                the same Liberty reads -0.073: the flow       do the same at every stage that times the     changed
@@ -165,7 +169,13 @@ P27  major     with the kit's Liberty the SRAM read paths    the paths have no c
                                                              most 0.012 ns, moves clock sinks); a wire
                                                              without resistance on the SRAM's clock tap
                                                              net reached only +0.034 ns (what-if, run
-                                                             r12)
+                                                             r12). The kit's standard-cell release
+                                                             notes (revision 0.1.3 changes) declare
+                                                             sg13g2_sdfbbp_1 obsolete and not
+                                                             recommended, and the kit's synthesis and
+                                                             placement exclusion lists bar it; release
+                                                             1.3 relies on it, and 2.0 does not use it
+                                                             (row G5)
 P28  minor     a first timing of the 1.2 layout with the     ECO 2 gives each register data pin under      run r11 (stage report)
                kit's Liberty counted 96 hold endpoints       the margin a delay cell where its setup
                under +0.050 ns, all scan data pins; there    slack takes one (the stage checks twice the
@@ -182,6 +192,55 @@ P30  minor     the landing run of release 1.3 ran out of     .ci/run checks the 
                disk in the release flow's global route, and  first and stops with the figures below 10 GB  CI_REQUIRED_GB=100000;
                the later steps then failed on missing        (a run writes about 6 GB); the README gives   landing run, run r12
                files, which hid the cause                    the space that make ci and make signoff need
+G1   major     new entry gates with scan_en or test_mode as  the entry gates take scan_en alone; the per-  locked testbench test-mode
+               test enable: with test_mode high and scan_en  channel gates keep scan_en or test_mode;      case on the RTL and the
+               low every crossing FIFO entry loads           interface 6.5 states which gates test_mode    routed netlist; make
+               fe_record at every clk_fe edge, the core      forces on                                     fifo_test_mode (fails with
+               reads B twice and never A, and capture                                                      the old test enable); scan
+               cannot observe the 79 enable decoders                                                       shift
+G2   major     closing the line-store read paths by more     capture registers clocked later within the    clock report at the clock
+               SRAM advance spends the last 0.078 ns of      arrival window first, then the least further  stage and on the routed
+               clk_core skew room in coarse leaf stages,     advance; gates take the place of a buffer     layout; sign-off setup on
+               and gates add a stage                         stage; skew read at the clock stage           the read paths
+G3   minor     sg13g2_slgcp_1 is dont_use in the kit and     one rule: the only excluded cell is the gate  cell breakdown of the
+               has one drive strength, so it cannot drive    cell; each gate drives its entry through one  routed netlist; clock
+               54 or 64 clock pins                           leaf buffer stage                             report
+G4   minor     scaling capacitance as sign-off does leaves   agreement within 0.010 ns between registers;  path-by-path correlation of
+               the place-and-route timer 0.013 to 0.027 ns   input-port paths carry the known difference   the 100 worst setup and
+               apart on input-port paths, so a blanket       as a guard with its cause named               hold endpoints on the
+               0.010 ns agreement cannot hold there                                                        routed 2.0 layout
+G5   major     release 1.3 closes 56 capture registers with  2.0 does not use the cell (the flow bars the  cell breakdown of the
+               sg13g2_sdfbbp_1, which the kit declares       kit's exclusion lists); release 1.3's limit   routed 2.0 netlist; sign-
+               obsolete and its flow lists exclude; its      and row P27 state the kit's statement         off setup on the read paths
+               documents said the kit gave no reason
+V1   major     read as registers for leaves, the trunk rule  not changed: the trunk ends at the taps and   trunk report on the routed
+               would also cover the gate tap's net and the   gate taps, and the leaf trees, gated ones     layout
+               gate's net to its leaf buffers, which 11.4    too, begin behind them (specification 11.1
+               routes without the rule                       and 11.4 say so); the trunk report traces
+                                                             from the root to every tap
+V2   major     section 12 demanded that every change after   section 12 names a new release as built       make signoff from a clean
+               a release be an ECO on the released           through the whole flow; 10.1 states that 2.0  checkout; floorplan check
+               database, and section 10.1 sized the core     keeps the outline at a lower utilization
+               for the 1.x netlist
+V3   minor     sections 3 and 7 gave 64 x 65 crossing FIFO   sections 3 and 7 give 64 x 54 and the         scan shift (chain lengths
+               flip-flops where 54 bits are stored           unstored bits                                 against the netlist)
+V4   minor     rst_fe_n asserted while the core still takes  not changed in 2.0 (RTL freeze); listed as a  none; listed in the
+               records clears the pointer bits in no set     known limit                                   README's known limits
+               order, so a decode glitch across a clk_fe
+               edge can load an unread entry; release 1.3's
+               hold multiplexers had the same window
+V5   minor     section 12's timing-ECO rule still named the  the rule names the supported cells and        document
+               scan cell with set and reset                  useful skew
+V6   minor     the gate cell is on the kit's exclusion list  11.4 gives the reason and the arcs; the       final report of the flow;
+               with no reason written, and its enable        flow's final report lists the worst enable    sign-off slack
+               timing depends on its gating arcs             setup and hold
+V7   minor     the 115.0 mW target was not derived, and      11.4 derives about 113.9 mW and the margin    sign-off power by group,
+               what the 1.3 group figures contain was not                                                  run records
+               said
+V8   minor     the per-channel gates stay forced on in       not changed: the interface's test-mode        none; listed in the
+               capture, so a stuck enable there is not       behaviour of the per-channel state is the     README's known limits
+               observed by scan                              released one; the loss of capture coverage
+                                                             is listed
 ===  ========  ============================================  ============================================  ===========================
 
 The crossing FIFO's reset handshake of releases 1.0 and 1.1 assumed that

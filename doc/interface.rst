@@ -315,9 +315,13 @@ gives no point, no drop and no gap of its own.
 With ``test_mode`` high, every reset synchronizer passes its reset input
 straight through, so the core and the write side of the crossing FIFO leave
 reset at the release of the port itself rather than two edges of their
-clock later. Every clock gate is forced on, so the per-channel state
-(emission history, previous-echo hypotheses, metrics, survivors and pending
-queues) is loaded in every cycle, and the block does not keep its function.
+clock later. The per-channel clock gates are forced on, so the
+per-channel state (emission history, previous-echo hypotheses, metrics,
+survivors and pending queues) is loaded in every cycle, and the block does
+not keep its function. The gates of the crossing FIFO and output FIFO
+entries are forced on only by ``scan_en``, so in test mode outside shift
+each entry still loads only when it is written, and records and points
+leave the FIFOs intact and in order.
 ``test_mode`` is therefore for scan only, and ``scan_en`` high shifts the
 chains. An echo of a channel with no emission, whose zones are all invalid,
 still gives an unresolved point in test mode, which the testbench uses to

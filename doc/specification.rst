@@ -51,7 +51,7 @@ sit behind wrappers. The units are listed below in data-flow order.
 =================  ===============================================================
 Unit               Function
 =================  ===============================================================
-mpia_cdc_fifo      clk_fe to clk_core crossing, 64 x 65 flip-flops, Gray pointers, drops
+mpia_cdc_fifo      clk_fe to clk_core crossing, 64 x 54 flip-flops, Gray pointers, drops
 mpia_input         pop and decode, BASE, emission history, ring and delayed-record writes,
                    neighbor reads, hypotheses
 mpia_line_store    12 single-port macros, slot rotation, neighbor read, write, scrub, clear
@@ -357,10 +357,13 @@ never runs dry and a point leaves in every cycle.
 7 Crossing FIFO
 ===============
 
-The crossing FIFO holds 64 records of 65 bits (the record and the gap
-flag) in 64 registers. The entry at the write pointer is loaded in every
+The crossing FIFO holds 64 records in 64 registers of 54 bits: the 53
+record bits that some record type uses and the gap flag. Bits 50:48 and
+39:32 are ignored by every record type and not stored. The entry at the write pointer is loaded in every
 cycle in which the write side runs and the FIFO is not full, and
-``fe_valid`` steers only the pointer, gap and drop logic. The write side runs on ``clk_fe`` and the read side on
+``fe_valid`` steers only the pointer, gap and drop logic. Each entry has a
+clock gate of its own, which passes the ``clk_fe`` edge only for that load
+(section 11.4). The write side runs on ``clk_fe`` and the read side on
 ``clk_core``. The pointers cross as Gray codes.
 
 ================================  ===========  ======  ==============================================
@@ -510,7 +513,9 @@ when the flush writes and the scrub are done.
 ------------
 
 The core is sized from the synthesized netlist at 62% starting
-utilization and an aspect ratio of 1.4 to 1. The flip-flops are counted at
+utilization and an aspect ratio of 1.4 to 1. Release 2.0 keeps this
+outline, because it is a drop-in replacement for release 1.3, and its
+smaller netlist then starts at a lower utilization. The flip-flops are counted at
 the size of their scan cells, because the scan swap follows the floorplan
 at once and placement starts from those cells. The figures below are from
 run r03.
@@ -596,7 +601,7 @@ grade's late derate. Insertion is the largest arrival and skew the spread.
 The limits are 3.0 ns on ``clk_core``, 2.7 ns on ``clk_fe`` and a skew of
 0.6 ns. The per-channel state is clock-gated by channel with
 ``sg13g2_slgcp_1``, whose test enable is driven high by ``scan_en`` or
-``test_mode``.
+``test_mode``. The FIFO entries have gates of their own (section 11.4).
 
 11.2 Power grid
 ---------------
@@ -618,6 +623,93 @@ clock domains and no lockup latch is needed. Synchronizer stages are kept
 in order, so no chain ends on a synchronizer's first stage. ``scan_en``
 gets a buffer tree.
 
+11.4 Clock gating of the FIFO entries
+-------------------------------------
+
+Release 2.0 clocks each FIFO entry through a gate of its own, because an
+entry loads in few cycles and held its word through a multiplexer in
+every other one. The gates and their enables are listed below. Each enable
+is a decode of registers in the gate's own domain.
+
+==================  ========  =====  =====  ===================================  ===========  =================
+Group               Clock     Gates  Bits   Enable of entry e                    Test enable  Enable rate
+==================  ========  =====  =====  ===================================  ===========  =================
+crossing FIFO       clk_fe    64     54     write side running, FIFO not full,   ``scan_en``  1/64 of the cycles
+entries                                     write pointer at e                                on average
+output FIFO         clk_core  15     64     point pushed with the head full,     ``scan_en``  1/15 of the pushes
+entries                                     write pointer at e                                with the head full
+==================  ========  =====  =====  ===================================  ===========  =================
+
+An entry has no hold multiplexer, so its register takes the port word (or
+the point) at every edge that the gate passes.
+
+The new gates take ``scan_en`` alone as test enable. With ``test_mode``
+high and ``scan_en`` low they follow their enables, so the FIFOs keep
+their order in test mode outside shift, and scan capture observes the 79
+enable decoders. The per-channel gates keep ``scan_en`` or ``test_mode``.
+In shift every gate is on and every chain shifts through the gated
+registers, which the scan swap and stitch take like any other.
+
+Each enable is launched by registers with asynchronous reset on leaves of
+the same clock, and the gate's latch is transparent while its clock is
+low. The latch therefore holds a known value from the first low phase of
+the clock after reset. The enable is timed against the gate's clock pin,
+which arrives ahead of the leaves, at the slow corner with the grade's
+derates. It has several nanoseconds of setup slack, and its hold gains
+from the later launch.
+
+The gate cell, ``sg13g2_slgcp_1``, is the kit's integrated clock gate with
+a test enable, and it is marked dont_use in the kit's Liberty as an
+integrated clock gate is. Its Liberty gives setup and hold arcs from
+``GATE`` to ``CLK`` at every corner, so each enable is timed as a register
+input, and the flow's final report lists the worst of them. It has one
+drive strength, and its fanout, like every cell's, is at most 8. Each gate therefore drives its
+entry through one stage of leaf buffers (gate, at most 8 leaf buffers, at
+most 8 registers each). The gate is placed at the centroid of its
+registers and is driven from a gate tap on the trunk's first level, one
+stage above the taps of ungated registers, so that the gate and its leaf
+stage take the place of the buffer stages of a tap's leaf tree. The trunk
+and its rule end at the taps and gate taps as before (section 11.1): the
+leaf trees, gated ones included, begin behind them. No gate tap drives
+more than 8 gates.
+
+The clock limits hold at every sink, behind the gates and at the 18 macro
+clock pins too: insertion delay at most 3.0 ns on ``clk_core`` and 2.7 ns
+on ``clk_fe``, and a spread of at most 0.6 ns. On ``clk_core`` the spread
+is a budget shared by three parts, and it is read at the clock stage before
+routing and on the routed layout.
+
+==================================  ==========  =======================================
+Part                                Budget      Set by
+==================================  ==========  =======================================
+spread of the register leaves,      0.25 ns     the leaf trees and the balance, gated
+gated ones included                             subtrees inside the ungated window
+SRAM clock advance below the        0.30 ns     the least advance that closes the
+earliest register leaf                          SRAM read paths
+room left                           0.05 ns     estimate against routed arrivals
+==================================  ==========  =======================================
+
+The line-store read paths close first by clocking their capture registers
+later, never past the latest register leaf of the clock, and only then by
+a further SRAM advance, the least that closes them. The capture registers
+are the supported scan cells with reset (``sg13g2_sdfrbpq_1`` and
+``_2``). ``sg13g2_sdfbbp_1``, which release 1.3 used for 56 of them, is not
+used, because the kit's standard-cell release notes declare it obsolete
+and not recommended. The only cell of the kit's exclusion lists in the
+block is ``sg13g2_slgcp_1``, besides the physical cells.
+
+Power is measured by the sign-off power check on the testbench's workload
+at the typical corner with the kit's Liberty. Release 1.3 drew 131.23 mW,
+of which the registers of the crossing FIFO entries took 12.39 mW and
+those of the output FIFO entries 5.39 mW, their hold multiplexers and leaf
+buffers not included. The target of release 2.0 is at most 115.0 mW. If
+the entries' registers kept only the share of their clock edges that load
+(1/64 and about 1/15), they would draw about 0.2 and 0.4 mW. The 79 gates
+clocked in every cycle cost about one register each (0.3 mW together),
+which leaves about 113.9 mW before the savings in leaf buffers and hold
+logic, and 1.1 mW of margin. If the measurement misses, the next groups
+are those that the power report ranks, gated as the table below states.
+
 12 Changes after release
 ========================
 
@@ -631,13 +723,14 @@ edits on the routed database. Its new cells go into the fill nearest their
 pins, no released cell moves, only the touched nets are routed again, and
 every path through a new cell must keep at least the worst setup and hold
 slack of the release at sign-off. It is signed off with the release's
-limits and modes, against a frozen table of the released layout.
+limits and modes, against a frozen table of the released layout. A new
+release, such as 2.0, is built instead from its RTL through the whole
+flow and signed off on its own, and the rule applies to changes after it.
 
-A timing ECO changes no logic: it sizes cells in place, gives a register
-a cell of the same function with a shorter setup time (a scan cell with
-set and reset whose set is held inactive by a tie cell), and adds delay
-cells on the released routed database, decided from a timer that times
-the layout as sign-off does, and it is signed off against a frozen table
+A timing ECO changes no logic: it sizes cells in place, adds delay cells
+and clocks registers later within the arrival window on the released
+routed database, with the supported cells alone, decided from a timer
+that times the layout as sign-off does, and it is signed off against a frozen table
 of the layout it starts from, with the release's clock trees unchanged.
 
 The ECOs of the block are listed below.
@@ -660,3 +753,9 @@ leave every scan connection where it was. ECO 2 adds no register either;
 113 of its delay cells sit in scan connections (between a register and
 the scan data pin of the next), which keeps the chains' order, and its 56
 read registers keep their place in the chains with their new cell.
+
+Release 2.0 is built from its own RTL, in which ECO 1's handshake is part
+of section 7, and its chains are stitched from its own netlist. ECO 2's
+capture cell, ``sg13g2_sdfbbp_1``, is declared obsolete and not
+recommended by the kit's standard-cell release notes (revision 0.1.3
+changes), and release 2.0 does not use it (section 11.4).
