@@ -71,6 +71,7 @@ module baldachin #(
         .rst_fe_n        (rst_fe_n),
         .rst_core_n      (rst_core_n),
         .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .fe_valid        (fe_valid),
         .fe_record       (fe_record),
         .clk_core        (clk_core),
@@ -271,6 +272,7 @@ module baldachin #(
     mpia_output u_output (
         .clk                 (clk_core),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .decision_valid      (decision_valid),
         .decision_kind       (decision_kind),
         .decision_channel    (decision_channel),

@@ -8,6 +8,7 @@ module mpia_cdc_fifo (
     input  logic        rst_fe_n,
     input  logic        rst_core_n,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        fe_valid,
     input  logic [63:0] fe_record,
 
@@ -131,18 +132,29 @@ module mpia_cdc_fifo (
 
     // The entry at the write pointer takes the port every cycle, so fe_valid
     // steers only the pointer. The reader never looks at that entry before
-    // the pointer has passed it.
+    // the pointer has passed it. Each entry is clocked only for its load,
+    // and test_mode leaves the gates to their enables, so that records
+    // keep their order in test mode outside shift.
     logic fill;
 
     assign fill = running_q && !full;
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
         logic [64:0] entry_q;
+        logic        entry_load;
+        logic        entry_clock;
 
-        always_ff @(posedge clk_fe) begin
-            if (fill && write_pointer_q[5:0] == entry[5:0]) begin
-                entry_q <= {gap_pending_q, fe_record};
-            end
+        assign entry_load = fill && write_pointer_q[5:0] == entry[5:0];
+
+        mpia_clock_gate u_gate (
+            .clk         (clk_fe),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_q <= {gap_pending_q, fe_record};
         end
 
         assign stored[entry] = entry_q;

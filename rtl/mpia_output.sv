@@ -5,6 +5,7 @@
 module mpia_output (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Decisions, OUT0
     input  logic        decision_valid,
@@ -165,11 +166,23 @@ module mpia_output (
     assign stored_push  = store && !(point_read && stored_empty);
     assign stored_pop   = point_read && !stored_empty;
 
+    // Each entry is clocked only for its store. Its gate is forced on by
+    // scan_en alone, so that points keep their order in test mode.
     for (genvar entry = 0; entry < STORED; entry++) begin : g_entry
-        always_ff @(posedge clk) begin
-            if (store && write_pointer_q == 4'(entry)) begin
-                entry_q[entry] <= out4_point_q;
-            end
+        logic entry_store;
+        logic entry_clock;
+
+        assign entry_store = store && write_pointer_q == 4'(entry);
+
+        mpia_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_store),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            entry_q[entry] <= out4_point_q;
         end
     end
 
