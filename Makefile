@@ -127,6 +127,16 @@ ci-breakdown:
 	-$(MAKE) -o $(PNR_OUT)/final.odb -o $(PNR_OUT)/final.def breakdown
 	python3 scripts/report_gate.py cell_breakdown $(REPORT_LOGS)/cell_breakdown.log
 
+# Pins and size of the hand-off abstract against release 1.3, of which
+# this block is a drop-in replacement
+.PHONY: lef_check ci-lef
+lef_check:
+	python3 scripts/lef_compare.py --check $(HANDOFF_OUT)/baldachin.lef --reference signoff/baldachin_1.3.pins
+
+ci-lef:
+	$(MAKE) -o $(HANDOFF_DB) $(HANDOFF_OUT)/baldachin.lef
+	$(MAKE) lef_check
+
 ci-trunks:
 	@mkdir -p $(REPORT_LOGS)
 	rm -f $(REPORT_LOGS)/trunk_report.log
