@@ -321,7 +321,10 @@ survivors and pending queues) is loaded in every cycle, and the block does
 not keep its function. The gates of the crossing FIFO and output FIFO
 entries are forced on only by ``scan_en``, so in test mode outside shift
 each entry still loads only when it is written, and records and points
-leave the FIFOs intact and in order.
+leave the FIFOs intact and in order. Registers without a reset hold unknown values
+until they are loaded, and in test mode the per-channel state takes them
+in every cycle, so a test-mode run starts from a scan load or from
+traffic in function mode.
 ``test_mode`` is therefore for scan only, and ``scan_en`` high shifts the
 chains. An echo of a channel with no emission, whose zones are all invalid,
 still gives an unresolved point in test mode, which the testbench uses to

@@ -58,12 +58,15 @@ module reset_xcheck_tb;
     always #(CORE_PERIOD_NS / 2) clk_core = !clk_core;
     always #(FE_PERIOD_NS / 2)   clk_fe   = !clk_fe;
 
+    // Clock gate outputs, listed from the design by the make rule
+    `include "gate_outputs.svh"
+
     // ------------------------------------------------------------------
     // Output checks
     // ------------------------------------------------------------------
     // Armed once both resets have been asserted for a few cycles. Every
-    // control output must then be 0 or 1 in every core cycle, and the
-    // point word wherever it is offered.
+    // control output must then be 0 or 1 in every core cycle, the point
+    // word wherever it is offered, and every gated clock in every cycle.
     bit checking = 1'b0;
     int errors   = 0;
     int checked  = 0;
@@ -92,6 +95,35 @@ module reset_xcheck_tb;
                 fault($sformatf("pt_data is %h while pt_valid is high", pt_data));
             end
         end
+    end
+
+    // A gate's output shows its latch only while the clock is high, so
+    // every gate is sampled a quarter period after each rising edge of
+    // either clock. Gates of the other clock are sampled too, whatever
+    // their phase.
+    int gate_samples = 0;
+
+    task automatic check_gates();
+        if (checking) begin
+            gate_samples++;
+            if ($isunknown(gate_clock)) begin
+                for (int gate = 0; gate < GATES; gate++) begin
+                    if ($isunknown(gate_clock[gate])) begin
+                        fault($sformatf("clock gate %s output is %b", GATE_NAME[gate], gate_clock[gate]));
+                    end
+                end
+            end
+        end
+    endtask
+
+    always @(posedge clk_core) begin
+        #(CORE_PERIOD_NS / 4);
+        check_gates();
+    end
+
+    always @(posedge clk_fe) begin
+        #(FE_PERIOD_NS / 4);
+        check_gates();
     end
 
     // Points leave with pt_ready low in one cycle of seven
@@ -176,8 +208,8 @@ module reset_xcheck_tb;
         if (points != echo_count) begin
             fault($sformatf("%0d points for %0d echoes", points, echo_count));
         end
-        $display("reset_xcheck: %0d records, %0d points, outputs checked in %0d core cycles, %0d faults",
-                 record_count, points, checked, errors);
+        $display("reset_xcheck: %0d records, %0d points, outputs checked in %0d core cycles, %0d clock gates in %0d samples, %0d faults",
+                 record_count, points, checked, GATES, gate_samples, errors);
         if (errors == 0) begin
             $display("RESET XCHECK PASS");
         end else begin
