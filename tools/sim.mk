@@ -51,10 +51,19 @@ XCHECK_FILES   ?= rtl/files.f
 XCHECK_RECORDS ?= tests/cases/reset_xcheck_records.hex
 XCHECK_DIR     ?= build/$(SIM_TOP)/reset_xcheck
 
-reset_xcheck: $(XCHECK_FILES) tests/reset_xcheck_tb.sv $(XCHECK_RECORDS)
+# Fewest clock gates: 79 FIFO entry gates and 16 per-channel gates
+XCHECK_GATES   ?= 95
+
+# The gate outputs are taken from the scopes of a dump at time 0
+reset_xcheck: $(XCHECK_FILES) tests/reset_xcheck_tb.sv $(XCHECK_RECORDS) scripts/gate_outputs.py
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
-	$(SIM_RUN) --top reset_xcheck_tb -f $(XCHECK_FILES) tests/reset_xcheck_tb.sv \
+	$(SIM_RUN) --top $(SIM_TOP) -f $(XCHECK_FILES) $(SIM_CELLS) $(SIM_MACROS) \
+	    -timeout 1 -vcd $(XCHECK_DIR)/elaborated.vcd > $(XCHECK_DIR)/elaborated.log 2>&1 \
+	    || { tail -n 20 $(XCHECK_DIR)/elaborated.log; exit 1; }
+	python3 scripts/gate_outputs.py --dump $(XCHECK_DIR)/elaborated.vcd --least $(XCHECK_GATES) \
+	    --include $(XCHECK_DIR)/gate_outputs.svh
+	$(SIM_RUN) --top reset_xcheck_tb +incdir+$(XCHECK_DIR) -f $(XCHECK_FILES) tests/reset_xcheck_tb.sv \
 	    $(SIM_CELLS) $(SIM_MACROS) +records=$(XCHECK_RECORDS) > $(XCHECK_DIR)/reset_xcheck.log 2>&1; \
 	$(call sim_verdict,$(XCHECK_DIR)/reset_xcheck.log,RESET XCHECK PASS)
 
@@ -65,9 +74,36 @@ reset_xcheck: $(XCHECK_FILES) tests/reset_xcheck_tb.sv $(XCHECK_RECORDS)
 XCHECK_NETLIST     ?= $(EQ_NETLIST)
 XCHECK_NETLIST_DIR ?= build/$(SIM_TOP)/reset_xcheck_netlist
 
-reset_xcheck_netlist: $(XCHECK_NETLIST) tests/reset_xcheck_tb.sv $(XCHECK_RECORDS)
+reset_xcheck_netlist: $(XCHECK_NETLIST) tests/reset_xcheck_tb.sv $(XCHECK_RECORDS) scripts/gate_outputs.py
 	rm -rf $(XCHECK_NETLIST_DIR)
 	mkdir -p $(XCHECK_NETLIST_DIR)
-	$(SIM_RUN) --top reset_xcheck_tb tests/reset_xcheck_tb.sv $(XCHECK_NETLIST) \
+	python3 scripts/gate_outputs.py --netlist $(XCHECK_NETLIST) --top $(SIM_TOP) --least $(XCHECK_GATES) \
+	    --include $(XCHECK_NETLIST_DIR)/gate_outputs.svh
+	$(SIM_RUN) --top reset_xcheck_tb +incdir+$(XCHECK_NETLIST_DIR) tests/reset_xcheck_tb.sv $(XCHECK_NETLIST) \
 	    $(SIM_CELLS) $(SIM_MACROS) +records=$(XCHECK_RECORDS) > $(XCHECK_NETLIST_DIR)/reset_xcheck.log 2>&1; \
 	$(call sim_verdict,$(XCHECK_NETLIST_DIR)/reset_xcheck.log,RESET XCHECK PASS)
+
+# ----------------------------------------------------------------------
+# FIFO order and contents in test mode, RTL and netlist
+# ----------------------------------------------------------------------
+# Ports only, so one testbench serves both
+FIFO_TEST_FILES       ?= rtl/files.f
+FIFO_TEST_DIR         ?= build/$(SIM_TOP)/fifo_test_mode
+FIFO_TEST_NETLIST     ?= $(EQ_NETLIST)
+FIFO_TEST_NETLIST_DIR ?= build/$(SIM_TOP)/fifo_test_mode_netlist
+
+.PHONY: fifo_test_mode fifo_test_mode_netlist
+
+fifo_test_mode: $(FIFO_TEST_FILES) tests/fifo_test_mode_tb.sv
+	rm -rf $(FIFO_TEST_DIR)
+	mkdir -p $(FIFO_TEST_DIR)
+	$(SIM_RUN) --top fifo_test_mode_tb -f $(FIFO_TEST_FILES) tests/fifo_test_mode_tb.sv \
+	    $(SIM_CELLS) $(SIM_MACROS) > $(FIFO_TEST_DIR)/fifo_test_mode.log 2>&1; \
+	$(call sim_verdict,$(FIFO_TEST_DIR)/fifo_test_mode.log,FIFO TEST MODE PASS)
+
+fifo_test_mode_netlist: $(FIFO_TEST_NETLIST) tests/fifo_test_mode_tb.sv
+	rm -rf $(FIFO_TEST_NETLIST_DIR)
+	mkdir -p $(FIFO_TEST_NETLIST_DIR)
+	$(SIM_RUN) --top fifo_test_mode_tb tests/fifo_test_mode_tb.sv $(FIFO_TEST_NETLIST) \
+	    $(SIM_CELLS) $(SIM_MACROS) > $(FIFO_TEST_NETLIST_DIR)/fifo_test_mode.log 2>&1; \
+	$(call sim_verdict,$(FIFO_TEST_NETLIST_DIR)/fifo_test_mode.log,FIFO TEST MODE PASS)
