@@ -269,6 +269,7 @@ foreach inst [$block getInsts] {
 set trunk_insts {}
 set leaf_roots {}
 set gate_roots {}
+set small_gates {}
 set macro_sinks {}
 foreach clock $cts(clocks) {
     set trunk_nets($clock) {}
@@ -324,19 +325,31 @@ foreach clock $cts(clocks) {
         set tap [trunk_buffer ${clock}_tap_[llength $taps] $cts(tap_cell) $x $y $net]
         lappend taps [list $x $y [[$tap findITerm X] getNet]]
     }
+    # A small gate, whose registers fit under one stage of leaf buffers,
+    # hangs on a gate tap beside the taps or a level above them, so that
+    # its gate, driver and leaf stage stand in for the stages of a tap's
+    # leaf tree.
     set gate_taps {}
     foreach sink $sinks {
         lassign [pin_location $sink] x y
         if {[is_gate [$sink getInst]]} {
-            lassign [nearest $x $y $ends($clock,$cts(gate_level))] ex ey net
-            set key "$ex,$ey"
-            if {![info exists gate_tap($key)]} {
+            set gate [$sink getInst]
+            set count [llength [clock_sinks_below [output_net $gate]]]
+            set small [expr {$count <= $cts(max_fanout) * $cts(max_fanout)}]
+            set level [expr {$small ? [dict get $cts(small_gate_level) $clock] : $cts(gate_level)}]
+            lassign [nearest $x $y $ends($clock,$level)] ex ey net
+            set key "$level,$ex,$ey"
+            if {![info exists gate_tap($key)] || [llength [loads_of $gate_tap($key)]] >= $cts(max_fanout)} {
                 set tap [trunk_buffer ${clock}_gate_tap_[llength $gate_taps] $cts(tap_cell) $ex $ey $net]
                 set gate_tap($key) [[$tap findITerm X] getNet]
                 lappend gate_taps $gate_tap($key)
             }
             $sink connect $gate_tap($key)
-            lappend leaf_roots [output_net [$sink getInst]]
+            if {$small} {
+                lappend small_gates $gate
+            } else {
+                lappend leaf_roots [output_net $gate]
+            }
             continue
         }
         if {[[[$sink getInst] getMaster] isBlock]} {
@@ -364,8 +377,17 @@ foreach clock $cts(clocks) {
             }
         }
     }
+    # A tap whose sinks all went behind gates goes, with its net.
     foreach tap $taps {
         lassign $tap x y net
+        if {[llength [loads_of $net]] == 0} {
+            set buffer [driver_of $net]
+            puts [format "clock: %-18s at (%7.1f %7.1f) has no sinks and goes" [$net getName] $x $y]
+            set trunk_insts [lsearch -all -inline -not -exact $trunk_insts [$buffer getInst]]
+            odb::dbInst_destroy [$buffer getInst]
+            odb::dbNet_destroy $net
+            continue
+        }
         lappend leaf_roots $net
         puts [format "clock: %-18s at (%7.1f %7.1f) %5d sinks" [$net getName] $x $y [llength [loads_of $net]]]
     }
@@ -374,6 +396,15 @@ foreach clock $cts(clocks) {
         puts [format "clock: %-18s %5d gates" [$net getName] [llength [loads_of $net]]]
     }
     array unset gate_tap
+}
+
+# Trunk nets keep the fanout limit with the taps and gate taps on them.
+foreach clock $cts(clocks) {
+    foreach net $trunk_nets($clock) {
+        if {[llength [loads_of $net]] > $cts(max_fanout)} {
+            error "clock: [$net getName] drives [llength [loads_of $net]] cells, over $cts(max_fanout)"
+        }
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -392,10 +423,71 @@ foreach clock $cts(clocks) {
 }
 
 # ----------------------------------------------------------------------
+# Leaf stage of the small gates
+# ----------------------------------------------------------------------
+
+# The registers behind a small gate are split in halves across the longer
+# side of their box until each part fits one leaf buffer at its
+# centroid. An entry's registers lie in the bit slices of the FIFO's read
+# multiplexers, spread over the whole FIFO, and the gate's one weak drive
+# took about 1 ns to reach eight leaf buffers there, so a strong driver
+# beside the gate carries the edge to them.
+proc split_by_place {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $items]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+set gate_leaves 0
+foreach gate $small_gates {
+    set gated [output_net $gate]
+    set items {}
+    foreach register [clock_sinks_below $gated] {
+        lappend items [list {*}[pin_location $register] $register]
+    }
+    set base [cell_name [$gate getName]]
+    lassign [pin_location [$gate findITerm GCLK]] gate_x gate_y
+    set driver [clock_cell ${base}_driver $cts(gate_driver_cell) $gate_x $gate_y]
+    [$driver findITerm A] connect $gated
+    set driven [odb::dbNet_create $block ${base}_driver_net]
+    $driven setSigType CLOCK
+    [$driver findITerm X] connect $driven
+    set part 0
+    foreach group [split_by_place $items $cts(max_fanout)] {
+        set xs [lmap item $group {lindex $item 0}]
+        set ys [lmap item $group {lindex $item 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set name ${base}_leaf_$part
+        set leaf [clock_cell $name $cts(gate_leaf_cell) $x $y]
+        [$leaf findITerm A] connect $driven
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$leaf findITerm X] connect $output
+        foreach item $group {
+            set register [lindex $item 2]
+            $register disconnect
+            $register connect $output
+        }
+        incr part
+        incr gate_leaves
+    }
+}
+puts "clock: [llength $small_gates] small gates, each with a driver, $gate_leaves leaf buffers behind them"
+
+# ----------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------
 
-estimate_parasitics -placement
+flow_estimate placement
 clock_tree_synthesis -clk_nets [lmap net $leaf_roots {$net getName}] -buf_list $cts(leaf_cells) \
     -sink_clustering_size $cts(cluster_size) {*}[flow_cts_skew_options $cts(leaf_skew)] -apply_ndr none
 
@@ -490,13 +582,101 @@ puts "clock: $split leaf buffers added at the pin channels"
 # the margin given. A delay cell at the macro's clock pins then takes
 # back what the last stage gave beyond that, so the macro is clocked
 # ahead of those registers by the least advance that closes them.
-estimate_parasitics -placement
+flow_estimate placement
 set_scene [lindex $corners(scenes) 0]
 foreach iterm $macro_sinks {
     dict lappend macro_clock_pins [$iterm getInst] $iterm
 }
+
+# Latest register arrival of each clock, the bound of the capture delay
+foreach clock $cts(clocks) {
+    set port_net [[$block findBTerm $clock] getNet]
+    set register_pins [flow_clock_pins_below $port_net]
+    lassign [flow_arrival_range $register_pins] earliest latest_register($clock)
+    set last [lindex [lsort -real -decreasing -index 1 [lmap pin $register_pins {list $pin [get_property $pin arrival_max_rise]}]] 0]
+    puts [format "clock: %s register arrivals %.3f to %.3f ns, latest at %s" $clock $earliest \
+              $latest_register($clock) [get_full_name [lindex $last 0]]]
+}
+
+# Capture registers under the margin are clocked later, one delay stage
+# for the registers of each leaf net, as long as they stay at or before
+# the clock's latest register and the paths that they launch keep the
+# margin. The least stage that closes the read paths is taken, else the
+# one that gains most.
+proc worst_slack_to {pins} {
+    return [get_property [lindex [find_timing_paths -path_delay max -to $pins] 0] slack]
+}
+
+proc worst_slack_from {pins} {
+    set paths [find_timing_paths -path_delay max -from $pins]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+proc delay_capture {macro readers ceiling} {
+    global cts
+    set groups {}
+    foreach reader $readers {
+        if {[worst_slack_to [get_pins [pin_name $reader]]] >= $cts(advance_margin)} {
+            continue
+        }
+        set clock_pin [[$reader getInst] findITerm CLK]
+        dict lappend groups [[$clock_pin getNet] getName] $reader
+    }
+    set added 0
+    set index 0
+    dict for {net group} $groups {
+        set data_pins [get_pins [lmap reader $group {pin_name $reader}]]
+        set clock_pins [get_pins [lmap reader $group {format %s/CLK [[$reader getInst] getName]}]]
+        set xs {}
+        set ys {}
+        foreach reader $group {
+            lassign [pin_location [[$reader getInst] findITerm CLK]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                           [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set name "[cell_name [$macro getName]]_capture_$index"
+        set start [worst_slack_to $data_pins]
+        set best ""
+        foreach cell $cts(capture_cells) {
+            flow_trial_begin
+            insert_buffer -buffer_cell $cell -load_pins $clock_pins -buffer_name $name -net_name ${name}_net \
+                -location $location
+            set read [worst_slack_to $data_pins]
+            set launch [worst_slack_from $clock_pins]
+            set late [lindex [flow_arrival_range $clock_pins] 1]
+            flow_trial_undo
+            if {$late > $ceiling || $launch < $cts(advance_margin) || $read <= $start} {
+                continue
+            }
+            set closes [expr {$read >= $cts(advance_margin)}]
+            if {$best eq "" || ($closes && (!$best_closes || $read < $best_read))
+                || (!$closes && !$best_closes && $read > $best_read)} {
+                set best $cell
+                set best_read $read
+                set best_closes $closes
+            }
+        }
+        if {$best ne ""} {
+            insert_buffer -buffer_cell $best -load_pins $clock_pins -buffer_name $name -net_name ${name}_net \
+                -location $location
+            incr added [llength $group]
+            puts [format "clock: %-44s %d capture registers behind %s, read slack %.3f to %.3f ns" \
+                      [plain_name [$macro getName]] [llength $group] $best $start $best_read]
+        }
+        incr index
+    }
+    return $added
+}
+
 dict for {macro clock_pins} $macro_clock_pins {
-    set readers [get_pins [lmap reader [macro_readers $macro] {pin_name $reader}]]
+    set reader_iterms [macro_readers $macro]
+    set readers [get_pins [lmap reader $reader_iterms {pin_name $reader}]]
+    if {[llength $reader_iterms]} {
+        set clock [flow_clock_source [[lindex $reader_iterms 0] getInst]]
+        delay_capture $macro $reader_iterms $latest_register($clock)
+    }
     set levels 0
     while {1} {
         set slack [get_property [lindex [find_timing_paths -path_delay max -to $readers] 0] slack]
@@ -570,7 +750,7 @@ dict for {macro clock_pins} $macro_clock_pins {
 # Balance
 # ----------------------------------------------------------------------
 
-estimate_parasitics -placement
+flow_estimate placement
 flow_balance_clocks $cts(balance_spread) $cts(balance_tolerance)
 
 # ----------------------------------------------------------------------

@@ -7,7 +7,7 @@ lassign [split $flow(signal_layers) -] bottom top
 set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -or_seed $route(seed) \
                     {*}[flow_route_options $eco(time_limit)]]
 
-flow_extract $corners(rules)
+flow_extract_corners $corners(rules)
 flow_report_scenes $report "Slack on the routed database"
 
 # ----------------------------------------------------------------------
@@ -89,7 +89,7 @@ detailed_placement
 global_route -end_incremental
 if {[llength $balance] + [llength $trims] > 0} {
     detailed_route {*}$route_args
-    flow_extract $corners(rules)
+    flow_extract_corners $corners(rules)
 }
 puts "eco: [llength $balance] buffers added to balance the clock trees"
 
@@ -112,6 +112,10 @@ foreach {scene mode role kit_corner} $corners(scenes) {
 set_scene [lindex $corners(scenes) 0]
 
 flow_routed_repair $eco(rounds) $eco(setup_margin) $eco(hold_margin) $corners(rules) $route_args $repair(slew_margin)
+
+# The routed repair times its own nominal extraction; the corners are
+# read again for what follows.
+flow_extract_corners $corners(rules)
 
 foreach {scene mode role kit_corner} $corners(scenes) {
     set_scene $scene
@@ -146,7 +150,7 @@ if {[llength $left] > 0} {
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$route_args
-    flow_extract $corners(rules)
+    flow_extract_corners $corners(rules)
 }
 puts "eco: $index hold ends given a delay cell of their own"
 

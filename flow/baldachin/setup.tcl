@@ -27,6 +27,10 @@ set flow(macro_lefs)             [list $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32
 set flow(slow_libs)              [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                                        $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
                                        $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+# The kit's exclusion lists: dont_use in its Liberty and barred by its
+# flow files. The clock gate wrapper instantiates sg13g2_slgcp_1, which
+# no stage adds or sizes.
+set flow(excluded_cells)         {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2}
 set flow(signal_layers)          Metal2-Metal5
 set flow(wire_layer_signal)      Metal3
 set flow(wire_layer_clock)       Metal4
@@ -154,6 +158,10 @@ set corners(scenes)              {slow_func       func       slow slow_1p08V_125
                                   fast_func_aged  func_aged  fast fast_1p32V_m40C
                                   fast_shift_aged shift_aged fast fast_1p32V_m40C}
 set corners(rules)               $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Capacitance by corner role against the rules' nominal model, as
+# sign-off times it; stages of one mode time the slow corner.
+set corners(capacitance)         {slow 1.12 fast 0.88}
+set corners(single_role)         slow
 
 # ----------------------------------------------------------------------
 # Clock trees
@@ -166,6 +174,12 @@ set cts(trunk_cell)              sg13g2_buf_16
 set cts(tap_cell)                sg13g2_buf_16
 set cts(levels)                  2
 set cts(gate_level)              1
+# Trunk level of the gate taps of small gates by clock. Without a driver
+# beside the gate, the entry gates reached their registers 0.6 ns after
+# the latest tap's on clk_core (run r13, first clock stage).
+set cts(small_gate_level)        {clk_core 2 clk_fe 2}
+set cts(gate_driver_cell)        sg13g2_buf_16
+set cts(gate_leaf_cell)          sg13g2_buf_4
 set cts(quantile)                0.01
 set cts(blocked_masters)         RM_IHPSG13_2P_256x32_c2_bm_bist
 set cts(gate_cells)              {sg13g2_slgcp_1 sg13g2_lgcp_1}
@@ -175,6 +189,7 @@ set cts(max_fanout)              8
 set cts(leaf_skew)               0.1
 set cts(advance_levels)          3
 set cts(advance_margin)          0.05
+set cts(capture_cells)           {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts(trim_cells)              {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set cts(delay_driver)            sg13g2_buf_8
 set cts(delay_cells)             {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
@@ -277,6 +292,9 @@ set timing(sram_paths)           5
 set timing(acs_paths)            5
 set timing(acs_pattern)          u_acs.*
 set timing(acs_loop)             u_acs.*metric_q*
+# Endpoints that the final report lists for the correlation with sign-off
+set timing(correlation_paths)    1000
+set timing(correlation_scenes)   {max slow_func min fast_func_aged}
 
 # ----------------------------------------------------------------------
 # Pictures

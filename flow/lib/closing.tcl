@@ -13,6 +13,7 @@ proc flow_define_scenes {} {
     foreach library $corners(fast_libs) {
         read_liberty $library
     }
+    set_dont_use $flow(excluded_cells)
     foreach {scene mode role kit_corner} $corners(scenes) {
         flow_read_scene_constraints $scene
         set libraries [expr {$role eq "fast" ? $corners(fast_libs) : $flow(slow_libs)}]
@@ -20,6 +21,7 @@ proc flow_define_scenes {} {
     }
     set_scene [lindex $corners(scenes) 0]
     flow_extraction_rules $corners(rules)
+    set ::flow_scenes 1
 }
 
 # The SDC of one scene, with the grade's globals for its mode and role.
@@ -41,6 +43,61 @@ proc flow_read_all_constraints {} {
     foreach {scene mode role kit_corner} $corners(scenes) {
         flow_read_scene_constraints $scene
     }
+}
+
+# ----------------------------------------------------------------------
+# Corner capacitance
+# ----------------------------------------------------------------------
+
+# Sign-off times the slow corner with 1.12 times the nominal capacitance
+# and the fast corner with 0.88, couplings included. The timer reads the
+# same from a scaled copy of the nominal parasitics, scene by scene. The
+# repair commands estimate the nets that they change at nominal, so each
+# stage reads the corners again before it reports or decides.
+proc flow_corner_parasitics {nominal} {
+    global flow corners
+    set folder [file dirname $nominal]
+    foreach {role factor} $corners(capacitance) {
+        exec python3 $flow(root)/scripts/spef_corner.py --factor $factor $nominal $folder/$role.spef
+    }
+    if {![info exists ::flow_scenes]} {
+        read_spef $folder/$corners(single_role).spef
+        return
+    }
+    foreach {scene mode role kit_corner} $corners(scenes) {
+        if {![dict exists $corners(capacitance) $role]} {
+            error "flow: no capacitance factor for the $role corner of $scene"
+        }
+        read_spef -corner $scene $folder/$role.spef
+    }
+}
+
+proc flow_estimate {kind} {
+    global flow corners
+    set folder $flow(results)/parasitics/$::flow_stage
+    file delete -force $folder
+    file mkdir $folder
+    estimate_parasitics -$kind -spef_file $folder/estimate.spef
+    if {[info exists ::flow_scenes]} {
+        set first [lindex $corners(scenes) 0]
+        file rename -force $folder/estimate_$first.spef $folder/nominal.spef
+        foreach {scene mode role kit_corner} $corners(scenes) {
+            file delete $folder/estimate_$scene.spef
+        }
+    } else {
+        file rename -force $folder/estimate.spef $folder/nominal.spef
+    }
+    flow_corner_parasitics $folder/nominal.spef
+}
+
+proc flow_extract_corners {rules} {
+    global flow
+    set folder $flow(results)/parasitics/$::flow_stage
+    file delete -force $folder
+    file mkdir $folder
+    flow_extract $rules
+    write_spef $folder/nominal.spef
+    flow_corner_parasitics $folder/nominal.spef
 }
 
 # Design repair with the test ports free. Case analysis makes them

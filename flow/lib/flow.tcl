@@ -38,6 +38,7 @@ proc flow_begin {stage} {
     foreach lib $flow(slow_libs) {
         read_liberty $lib
     }
+    set_dont_use $flow(excluded_cells)
     puts "flow: stage $stage of $block, $flow(threads) threads"
 }
 

@@ -3,6 +3,7 @@
 # ======================================================================
 
 source $::env(FLOW_ROOT)/flow/lib/flow.tcl
+source $::env(FLOW_ROOT)/flow/lib/closing.tcl
 source $::env(FLOW_ROOT)/flow/lib/trees.tcl
 flow_begin detail_place
 flow_open 5_scan_stitch
@@ -26,7 +27,7 @@ foreach tree [flow_rebuild_fanout_trees $place(tree_min_sinks) $fanout $place(tr
 # Each data port gets a buffer of its own beside its pin, so that no port
 # meets logic directly; the clock ports keep the trees' roots.
 buffer_ports -inputs -outputs
-estimate_parasitics -placement
+flow_estimate placement
 repair_design
 flow_clear_regions
 

@@ -35,7 +35,7 @@ set violations [detailed_route_num_drvs]
 
 set antennas [check_antennas -report_file $flow(results)/reports/10_antennas.rpt]
 set wiring [flow_check_wiring]
-flow_extract $corners(rules)
+flow_extract_corners $corners(rules)
 flow_report_scenes $report "Slack on the extracted routes"
 set channel [open $report a]
 puts $channel [format "\nRouter violations %d, antenna violations %d, wiring faults %d" $violations $antennas $wiring]

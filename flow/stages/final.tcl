@@ -37,7 +37,7 @@ drt::check_drc -output_file $flow(results)/reports/final_drc.rpt
 set wiring [flow_check_wiring]
 set antennas [check_antennas -report_file $flow(results)/reports/final_antennas.rpt]
 set routed [design_is_routed]
-flow_extract $corners(rules)
+flow_extract_corners $corners(rules)
 flow_report_scenes $report "Slack of the final database"
 
 set markers 0

@@ -28,7 +28,7 @@ foreach net [flow_trunk_nets] {
 # ----------------------------------------------------------------------
 
 global_route -congestion_report_file $flow(results)/reports/9_congestion.rpt
-estimate_parasitics -global_routing
+flow_estimate global_routing
 flow_report_scenes $report "Slack on the global routes"
 
 # The trees are balanced again on the routes of their nets, ahead of the
@@ -39,7 +39,7 @@ flow_clear_regions
 flow_keep_channel_drivers
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+flow_estimate global_routing
 
 global_route -start_incremental
 flow_repair_design
@@ -49,7 +49,7 @@ flow_clear_regions
 flow_keep_channel_drivers
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+flow_estimate global_routing
 flow_report_scenes $report "Slack after repair on the global routes"
 
 # ----------------------------------------------------------------------

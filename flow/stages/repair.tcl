@@ -8,7 +8,7 @@ flow_begin repair
 flow_open 7_clock
 set ::clock_tree_built 1
 flow_define_scenes
-estimate_parasitics -placement
+flow_estimate placement
 set report $flow(results)/reports/8_repair.rpt
 file delete $report
 flow_report_scenes $report "Slack over the clock trees"
@@ -27,7 +27,7 @@ for {set round 1} {$round <= $repair(rounds)} {incr round} {
     flow_clear_regions
     flow_keep_channel_drivers
     detailed_placement
-    estimate_parasitics -placement
+    flow_estimate placement
     flow_report_scenes $report "Slack after repair round $round"
 }
 

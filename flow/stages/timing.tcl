@@ -3,10 +3,11 @@
 # ======================================================================
 
 source $::env(FLOW_ROOT)/flow/lib/flow.tcl
+source $::env(FLOW_ROOT)/flow/lib/closing.tcl
 flow_begin timing
 flow_open 6_detail_place
 flow_read_constraints
-estimate_parasitics -placement
+flow_estimate placement
 
 set report $flow(results)/reports/6_timing.rpt
 set fields {-fields {capacitance slew fanout} -digits 3}
