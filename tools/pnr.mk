@@ -16,6 +16,7 @@ PNR_SETTINGS = $(PNR_OUT)/settings
 PNR_LIBRARY  = flow/lib/flow.tcl
 PNR_SDC      = $(wildcard constraints/*.sdc constraints/grade/*.tcl)
 PNR_HOOKS    = tools/pnr_hooks.tcl
+PNR_CORNER_CAPACITANCE = flow/lib/closing.tcl $(PNR_HOOKS) $(PNR_SETTINGS)/corners.tcl scripts/spef_corner.py
 PNR_ENV      = FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(PNR_BLOCK) FLOW_RESULTS=$(PNR_OUT) FLOW_HOOKS=$(PNR_HOOKS) \
                FLOW_NETLIST=$(PNR_NETLIST) $(if $(PNR_SDC_FILE),FLOW_SDC=$(PNR_SDC_FILE))
 
@@ -27,7 +28,7 @@ define pnr_stage
 endef
 
 .PHONY: floorplan scan_swap grid global_place scan_stitch detail_place place pnr_timing pnr_clean \
-        cts route final gds clock_report trunk_report
+        cts route final final_timing gds clock_report trunk_report
 
 floorplan:    $(PNR_OUT)/1_floorplan.odb $(PNR_OUT)/1_floorplan.png
 scan_swap:    $(PNR_OUT)/2_scan_swap.odb
@@ -78,16 +79,16 @@ $(PNR_OUT)/5_scan_stitch.odb: $(PNR_OUT)/4_global_place.odb flow/stages/scan_sti
 	$(call pnr_stage,scan_stitch,5_scan_stitch)
 
 $(PNR_OUT)/6_detail_place.odb: $(PNR_OUT)/5_scan_stitch.odb flow/stages/detail_place.tcl flow/lib/trees.tcl \
-        $(PNR_SETTINGS)/place.tcl $(PNR_SDC)
+        $(PNR_CORNER_CAPACITANCE) $(PNR_SETTINGS)/place.tcl $(PNR_SDC)
 	$(call pnr_stage,detail_place,6_detail_place)
 
 $(PNR_OUT)/reports/6_timing.rpt: $(PNR_OUT)/6_detail_place.odb flow/stages/timing.tcl \
-        $(PNR_SETTINGS)/timing.tcl $(PNR_SDC)
+        $(PNR_CORNER_CAPACITANCE) $(PNR_SETTINGS)/timing.tcl $(PNR_SDC)
 	$(call pnr_stage,timing,6_timing)
 
 # Clock trees and the stages after them, which time at the slow and fast
 # corners at once.
-PNR_CLOSING = flow/lib/closing.tcl $(PNR_HOOKS) $(PNR_SETTINGS)/corners.tcl
+PNR_CLOSING = $(PNR_CORNER_CAPACITANCE)
 
 $(PNR_OUT)/7_clock.odb: $(PNR_OUT)/6_detail_place.odb flow/stages/cts.tcl flow/$(PNR_BLOCK)/clock.tcl \
         $(PNR_CLOSING) $(PNR_SETTINGS)/cts.tcl $(PNR_SDC)
@@ -109,10 +110,23 @@ $(PNR_OUT)/11_eco.odb: $(PNR_OUT)/10_detail_route.odb flow/stages/eco.tcl flow/$
         $(PNR_CLOSING) $(PNR_SETTINGS)/eco.tcl $(PNR_SDC)
 	$(call pnr_stage,eco,11_eco)
 
-$(PNR_OUT)/final.odb: $(PNR_OUT)/11_eco.odb flow/stages/final.tcl $(PNR_CLOSING) $(PNR_SETTINGS)/final.tcl $(PNR_SDC)
+$(PNR_OUT)/final.odb: $(PNR_OUT)/11_eco.odb flow/stages/final.tcl $(PNR_CLOSING) $(PNR_SETTINGS)/final.tcl \
+        $(PNR_SETTINGS)/timing.tcl $(PNR_SETTINGS)/cts.tcl $(PNR_SDC)
 	$(call pnr_stage,final,final)
 
 $(PNR_OUT)/final.def $(PNR_OUT)/final.v: $(PNR_OUT)/final.odb
+
+# The final database timed on the hand-off parasitics, which are
+# extracted as sign-off extracts; it lists the endpoints that the
+# correlation with sign-off compares.
+$(PNR_OUT)/reports/final_timing.rpt $(PNR_OUT)/reports/final_endpoints.rpt &: $(PNR_OUT)/final.odb \
+        flow/stages/final_timing.tcl $(PNR_CLOSING) $(PNR_SETTINGS)/timing.tcl $(PNR_SETTINGS)/cts.tcl \
+        $(PNR_SDC) $(HANDOFF_SPEFS)
+	@mkdir -p $(PNR_OUT)/logs
+	$(PNR_ENV) FLOW_SPEF_DIR=$(HANDOFF_OUT) $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) \
+	    -log $(PNR_OUT)/logs/final_timing.log flow/stages/final_timing.tcl
+
+final_timing: $(PNR_OUT)/reports/final_timing.rpt
 
 # The routed DEF with the kit's cell and macro layouts, in KLayout.
 $(PNR_OUT)/final.gds: $(PNR_OUT)/final.odb flow/stages/gds.py $(PNR_SETTINGS)/gds.tcl

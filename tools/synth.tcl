@@ -23,15 +23,17 @@ set_thread_count [dict get $options -threads]
 # ----------------------------------------------------------------------
 # Barred: scan flops until the scan swap after the floorplan, delay
 # cells, which layout keeps for hold repair, and three-state drivers and
-# bus holders, which the block never needs. The kit's Liberty already
-# bars fill, decap, antenna and clock gate cells, and the pad library is
-# not read at all.
+# bus holders, which the block never needs, and the cells of the kit's
+# exclusion lists. The kit's Liberty already bars fill, decap, antenna
+# and clock gate cells, and the pad library is not read at all.
 set dont_use {
     sg13g2_sdf*
     sg13g2_dlygate*
     sg13g2_ebufn_*
     sg13g2_einvn_*
     sg13g2_sighold
+    sg13g2_lgcp_1
+    sg13g2_dfrbp_2
 }
 
 # Cells first: the first Liberty sets the units.
