@@ -62,7 +62,8 @@ doc/images/baldachin_layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 # ----------------------------------------------------------------------
 # Landing checks (the README's test command is `make ci`)
 # ----------------------------------------------------------------------
-CI_STEPS ?= function flow equivalence scan_shift reset_xcheck reset_xcheck_netlist early floorplan slack clocks trunks breakdown
+CI_STEPS ?= function flow equivalence scan_shift reset_xcheck reset_xcheck_netlist fifo_test_mode fifo_test_mode_netlist \
+            early floorplan slack clocks trunks breakdown lef
 
 ci:
 	CI_STEPS="$(CI_STEPS)" scripts/ci_steps.sh
@@ -87,6 +88,12 @@ ci-reset_xcheck:
 ci-reset_xcheck_netlist:
 	$(MAKE) reset_xcheck_netlist
 
+ci-fifo_test_mode:
+	$(MAKE) fifo_test_mode
+
+ci-fifo_test_mode_netlist:
+	$(MAKE) fifo_test_mode_netlist
+
 ci-early:
 	$(MAKE) early
 
@@ -109,8 +116,8 @@ ci-clocks:
 
 # Instances and cell area of the routed layout by class and origin,
 # against the release targets
-BREAKDOWN_MAX_INSTANCES ?= 115000
-BREAKDOWN_MAX_AREA      ?= 1950000
+BREAKDOWN_MAX_INSTANCES ?= 112000
+BREAKDOWN_MAX_AREA      ?= 1880000
 BREAKDOWN_ARGS          ?=
 
 .PHONY: breakdown

@@ -17,6 +17,25 @@ def   = "build/baldachin/$flow/final.def"
 gds   = "build/baldachin/$flow/final.gds"
 
 # ----------------------------------------------------------------------
+# Corners: the kit's standard-cell Liberty (revision 0.1.4), which the
+# flow reads too. The SRAMs keep the kit's views.
+# ----------------------------------------------------------------------
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 [[mode]]
@@ -177,18 +196,27 @@ from_ns  = "mix_from_ns"
 to_ns    = "mix_to_ns"
 
 # ----------------------------------------------------------------------
-# Goals of release 1.1
+# Goals of release 2.0
 # ----------------------------------------------------------------------
-# Release 1.1 recovers cell area without giving up workload power
-# (release 1.0: 2,061,700 um2 and 132.68 mW). The routed netlist's
-# instance count, at most 115,000, is gated by make breakdown.
-[[goal]]
-figure = "cell_area_um2"
-max    = 1950000
-
+# Release 2.0 gates the FIFO entries' clocks against release 1.3 (131.23
+# mW, 1,902,520 um2, 114,898 instances) and keeps its slack margins. The
+# routed netlist's instance count, at most 112,000, is gated by make
+# breakdown.
 [[goal]]
 figure = "power_mw"
-max    = 132.68
+max    = 115.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 1880000
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.037
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.050
 
 # ----------------------------------------------------------------------
 # Decks
