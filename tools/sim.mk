@@ -107,3 +107,51 @@ fifo_test_mode_netlist: $(FIFO_TEST_NETLIST) tests/fifo_test_mode_tb.sv
 	$(SIM_RUN) --top fifo_test_mode_tb tests/fifo_test_mode_tb.sv $(FIFO_TEST_NETLIST) \
 	    $(SIM_CELLS) $(SIM_MACROS) > $(FIFO_TEST_NETLIST_DIR)/fifo_test_mode.log 2>&1; \
 	$(call sim_verdict,$(FIFO_TEST_NETLIST_DIR)/fifo_test_mode.log,FIFO TEST MODE PASS)
+
+# ----------------------------------------------------------------------
+# Clock gate and load enable rates in the workload's power window
+# ----------------------------------------------------------------------
+# A first run of the bench gives the window, and a second one with the
+# monitor beside the bench counts in it.
+ENABLE_FILES ?= rtl/files.f
+ENABLE_TEST  ?= workload
+ENABLE_DIR   ?= build/$(SIM_TOP)/enable_rates
+ENABLE_GATES ?= $(XCHECK_GATES)
+
+# Read when the recipe runs, so other targets do not pay for it
+ENABLE_BENCH_TOP   = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+ENABLE_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ENABLE_SOURCES     = $(ENABLE_BENCH_FILES) -f $(ENABLE_FILES) $(SIM_CELLS) $(SIM_MACROS) +test=$(ENABLE_TEST)
+
+.PHONY: enable_rates
+
+enable_rates: $(ENABLE_FILES) tests/enable_rates.sv scripts/gate_outputs.py
+	rm -rf $(ENABLE_DIR)
+	mkdir -p $(ENABLE_DIR)
+	$(SIM_RUN) --top $(SIM_TOP) -f $(ENABLE_FILES) $(SIM_CELLS) $(SIM_MACROS) \
+	    -timeout 1 -vcd $(ENABLE_DIR)/elaborated.vcd > $(ENABLE_DIR)/elaborated.log 2>&1 \
+	    || { tail -n 20 $(ENABLE_DIR)/elaborated.log; exit 1; }
+	for pin in CLK:clocks GATE:enables GCLK:outputs; do \
+	    python3 scripts/gate_outputs.py --dump $(ENABLE_DIR)/elaborated.vcd --least $(ENABLE_GATES) \
+	        --instance $(ENABLE_BENCH_TOP).dut --output $${pin%%:*} --inputs CLK GATE SCE GCLK \
+	        --include $(ENABLE_DIR)/gate_$${pin#*:}.svh || exit 1; \
+	done
+	$(SIM_RUN) --top $(ENABLE_BENCH_TOP) $(ENABLE_SOURCES) > $(ENABLE_DIR)/window.log 2>&1; \
+	$(call sim_verdict,$(ENABLE_DIR)/window.log,BENCH PASS)
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "mix_from_ns" { print $$3 }' $(ENABLE_DIR)/window.log); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "mix_to_ns" { print $$3 }' $(ENABLE_DIR)/window.log); \
+	[ -n "$$from" ] && [ -n "$$to" ] || { echo "enable_rates: no power window in window.log"; exit 1; }; \
+	echo "$$from $$to" > $(ENABLE_DIR)/window.txt; \
+	$(SIM_RUN) --top $(ENABLE_BENCH_TOP) --top enable_rates +incdir+$(ENABLE_DIR) $(ENABLE_SOURCES) \
+	    tests/enable_rates.sv +from_ns=$$from +to_ns=$$to > $(ENABLE_DIR)/enable_rates.log 2>&1; \
+	$(call sim_verdict,$(ENABLE_DIR)/enable_rates.log,BENCH PASS)
+	grep -q '^RATES DONE' $(ENABLE_DIR)/enable_rates.log \
+	    || { echo "enable_rates: the run ended before the window did"; exit 1; }
+	set -- $$(cat $(ENABLE_DIR)/window.txt); \
+	grep -q "^FIGURE mix_from_ns $$1\$$" $(ENABLE_DIR)/enable_rates.log \
+	    && grep -q "^FIGURE mix_to_ns $$2\$$" $(ENABLE_DIR)/enable_rates.log \
+	    || { echo "enable_rates: the monitor's run moved the window"; exit 1; }
+	grep -E '^(WINDOW|ENABLE|LOAD|HOLD|GATES) ' $(ENABLE_DIR)/enable_rates.log > $(ENABLE_DIR)/enable_rates.txt
+	grep -Eq '^GATES [1-9][0-9]* of ' $(ENABLE_DIR)/enable_rates.txt \
+	    || { echo "enable_rates: no clock gate counted"; exit 1; }
+	@grep -E '^(WINDOW|GATES|LOAD|HOLD) ' $(ENABLE_DIR)/enable_rates.txt
