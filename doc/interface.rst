@@ -319,7 +319,8 @@ clock later. The per-channel clock gates are forced on, so the
 per-channel state (emission history, previous-echo hypotheses, metrics,
 survivors and pending queues) is loaded in every cycle, and the block does
 not keep its function. The gates of the crossing FIFO and output FIFO
-entries are forced on only by ``scan_en``, so in test mode outside shift
+entries, of the drop count and of the scrub queues are forced on only by
+``scan_en``, so in test mode outside shift
 each entry still loads only when it is written, and records and points
 leave the FIFOs intact and in order. Registers without a reset hold unknown values
 until they are loaded, and in test mode the per-channel state takes them

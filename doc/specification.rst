@@ -628,7 +628,8 @@ gets a buffer tree.
 
 Release 2.0 clocks each FIFO entry through a gate of its own, because an
 entry loads in few cycles and held its word through a multiplexer in
-every other one. The gates and their enables are listed below. Each enable
+every other one, and gates two further groups that load in few cycles.
+The gates and their enables are listed below. Each enable
 is a decode of registers in the gate's own domain.
 
 ==================  ========  =====  =====  ===================================  ===========  =================
@@ -638,15 +639,40 @@ crossing FIFO       clk_fe    64     54     write side running, FIFO not full,  
 entries                                     write pointer at e                                on average
 output FIFO         clk_core  15     64     point pushed with the head full,     ``scan_en``  1/15 of the pushes
 entries                                     write pointer at e                                with the head full
+drop count and its  clk_fe    1      16     drop below saturation                ``scan_en``  0 on the workload
+Gray copy
+scrub queue         clk_core  4      18     an address enqueued, or the second   ``scan_en``  0.5 to 0.9% on
+addresses of each                           moved to the head                                 the workload
+bank
 ==================  ========  =====  =====  ===================================  ===========  =================
+
+The first two groups are the FIFO entries. The last two are the groups of
+16 or more registers with a load condition whose rate on the workload was
+under one half, measured on the RTL over the testbench's power window
+(``make enable_rates``). The groups with a load condition left without a
+gate are listed below with the reason.
+
+==============================  ========  =====  ===========  ====================================
+Group                           Clock     Bits   Load rate    Reason
+==============================  ========  =====  ===========  ====================================
+decision registers of the ACS   clk_core  28     60%          loads in more than half the cycles
+output FIFO head                clk_core  64     60%          loads in more than half the cycles
+write and read pointers         both      14     by record    under 16 registers each
+per-channel pointers and        clk_core  6      by echo      under 16 registers each
+sequence numbers
+scrub scan addresses            clk_core  10     by bank      under 16 registers each
+==============================  ========  =====  ===========  ====================================
+
+The registers without a load condition (pipeline stages and the SRAM pin
+registers) load in every cycle and have nothing to gate.
 
 An entry has no hold multiplexer, so its register takes the port word (or
 the point) at every edge that the gate passes.
 
 The new gates take ``scan_en`` alone as test enable. With ``test_mode``
 high and ``scan_en`` low they follow their enables, so the FIFOs keep
-their order in test mode outside shift, and scan capture observes the 79
-enable decoders. The per-channel gates keep ``scan_en`` or ``test_mode``.
+their order in test mode outside shift, and scan capture observes the 84
+enables. The per-channel gates keep ``scan_en`` or ``test_mode``.
 In shift every gate is on and every chain shifts through the gated
 registers, which the scan swap and stitch take like any other.
 
@@ -663,12 +689,15 @@ a test enable, and it is marked dont_use in the kit's Liberty as an
 integrated clock gate is. Its Liberty gives setup and hold arcs from
 ``GATE`` to ``CLK`` at every corner, so each enable is timed as a register
 input, and the flow's final report lists the worst of them. It has one
-drive strength, and its fanout, like every cell's, is at most 8. Each gate therefore drives its
-entry through one stage of leaf buffers (gate, at most 8 leaf buffers, at
-most 8 registers each). The gate is placed at the centroid of its
-registers and is driven from a gate tap on the trunk's first level, one
-stage above the taps of ungated registers, so that the gate and its leaf
-stage take the place of the buffer stages of a tap's leaf tree. The trunk
+drive strength, and its fanout, like every cell's, is at most 8. An
+entry's registers lie in the bit slices of the FIFO's read multiplexers,
+spread over the whole FIFO, so each gate drives a strong buffer beside it,
+which drives one stage of leaf buffers (gate, driver, at most 8 leaf
+buffers at the centroids of their registers, at most 8 registers each).
+The gate is placed at the centroid of its registers and is driven from a
+gate tap beside the taps of ungated registers, at most 8 gates to a gate
+tap, so that the gate, its driver and its leaf stage take the place of
+the buffer stages of a tap's leaf tree. The trunk
 and its rule end at the taps and gate taps as before (section 11.1): the
 leaf trees, gated ones included, begin behind them. No gate tap drives
 more than 8 gates.
