@@ -161,6 +161,7 @@ module baldachin #(
     mpia_line_store u_line_store (
         .clk              (clk_core),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .lookup_valid     (lookup_valid),
         .lookup_channel   (lookup_channel),
         .lookup_bin       (lookup_bin),

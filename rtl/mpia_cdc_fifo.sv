@@ -112,8 +112,6 @@ module mpia_cdc_fifo (
             write_pointer_q <= 7'd0;
             write_gray_q    <= 7'd0;
             gap_pending_q   <= 1'b1;
-            drop_count_q    <= 8'd0;
-            drop_gray_q     <= 8'd0;
         end else begin
             if (write) begin
                 write_pointer_q <= write_pointer_next;
@@ -123,10 +121,29 @@ module mpia_cdc_fifo (
             if (drop) begin
                 gap_pending_q <= 1'b1;
             end
-            if (drop && drop_count_q != 8'hff) begin
-                drop_count_q <= drop_count_next;
-                drop_gray_q  <= drop_count_next ^ (drop_count_next >> 1);
-            end
+        end
+    end
+
+    // The drop count loads only at a drop below saturation
+    logic drop_load;
+    logic drop_clock;
+
+    assign drop_load = drop && drop_count_q != 8'hff;
+
+    mpia_clock_gate u_drop_gate (
+        .clk         (clk_fe),
+        .enable      (drop_load),
+        .test_enable (scan_en),
+        .gated_clk   (drop_clock)
+    );
+
+    always_ff @(posedge drop_clock or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+            drop_count_q <= 8'd0;
+            drop_gray_q  <= 8'd0;
+        end else begin
+            drop_count_q <= drop_count_next;
+            drop_gray_q  <= drop_count_next ^ (drop_count_next >> 1);
         end
     end
 

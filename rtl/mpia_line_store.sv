@@ -5,6 +5,7 @@
 module mpia_line_store (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     // Neighbor lookup, presented at IN1
     input  logic             lookup_valid,
@@ -225,8 +226,25 @@ module mpia_line_store (
         end
 
         always_ff @(posedge clk) begin
-            flight1_address_q  <= scan_address_q[8:0];
-            flight2_address_q  <= flight1_address_q;
+            flight1_address_q <= scan_address_q[8:0];
+            flight2_address_q <= flight1_address_q;
+        end
+
+        // The queued addresses move only when an entry is enqueued or the
+        // second moves to the head
+        logic queue_load;
+        logic queue_clock;
+
+        assign queue_load = enqueue || (keep[1] && !keep[0]);
+
+        mpia_clock_gate u_queue_gate (
+            .clk         (clk),
+            .enable      (queue_load),
+            .test_enable (scan_en),
+            .gated_clk   (queue_clock)
+        );
+
+        always_ff @(posedge queue_clock) begin
             queue_address_q[0] <= queue_address_next[0];
             queue_address_q[1] <= queue_address_next[1];
         end
