@@ -153,7 +153,9 @@ module enable_rates;
     end
 
     // ------------------------------------------------------------------
-    // Register groups of 16 or more flip-flops with a load condition
+    // Register groups of 16 or more flip-flops with a load condition and
+    // no gate (the drop count and the scrub queues have gates since their
+    // rates were measured here)
     // ------------------------------------------------------------------
     // Decision registers, loaded by a decision
     enable_rates_group #(
@@ -171,16 +173,6 @@ module enable_rates;
                  mpia_tb.dut.u_acs.decision_confidence})
     );
 
-    // Drop count and its Gray copy, loaded by a drop below saturation
-    enable_rates_group #(
-        .NAME  ("u_cdc_fifo.drop_count"),
-        .FLOPS ($bits({mpia_tb.dut.u_cdc_fifo.drop_count_q, mpia_tb.dut.u_cdc_fifo.drop_gray_q}))
-    ) u_drop_count (
-        .clock (mpia_tb.dut.u_cdc_fifo.clk_fe),
-        .load  (mpia_tb.dut.u_cdc_fifo.drop && mpia_tb.dut.u_cdc_fifo.drop_count_q != 8'hff),
-        .value ({mpia_tb.dut.u_cdc_fifo.drop_count_q, mpia_tb.dut.u_cdc_fifo.drop_gray_q})
-    );
-
     // The output FIFO head holds its word through a multiplexer rather than
     // an if. It loads when it is empty and a point is pushed, or when the
     // port takes the head and a stored entry or a pushed point follows.
@@ -196,23 +188,6 @@ module enable_rates;
         .value (mpia_tb.dut.u_output.head_q)
     );
 
-    // The scrub queue of a bank holds its two addresses the same way. They
-    // move when an entry is enqueued, dropped or moved to the head.
-    for (genvar bank = 0; bank < 4; bank++) begin : g_scrub_queue
-        enable_rates_group #(
-            .NAME  ($sformatf("u_line_store.g_scrub[%0d].queue_address_q", bank)),
-            .KIND  ("HOLD"),
-            .FLOPS ($bits(mpia_tb.dut.u_line_store.g_scrub[bank].queue_address_q))
-        ) u_queue (
-            .clock (mpia_tb.dut.u_line_store.clk),
-            .load  (mpia_tb.dut.u_line_store.g_scrub[bank].enqueue
-                    || mpia_tb.dut.u_line_store.g_scrub[bank].keep != mpia_tb.dut.u_line_store.g_scrub[bank].queue_valid_q
-                    || (mpia_tb.dut.u_line_store.g_scrub[bank].keep[1] && !mpia_tb.dut.u_line_store.g_scrub[bank].keep[0])),
-            .value ({mpia_tb.dut.u_line_store.g_scrub[bank].queue_address_q[0],
-                     mpia_tb.dut.u_line_store.g_scrub[bank].queue_address_q[1]})
-        );
-    end
-
     // ------------------------------------------------------------------
     // Report at the end of the window
     // ------------------------------------------------------------------
@@ -222,12 +197,7 @@ module enable_rates;
         $display("WINDOW %0.1f %0.1f ns", from_ns, to_ns);
         gates.report();
         u_decision.report();
-        u_drop_count.report();
         u_head.report();
-        g_scrub_queue[0].u_queue.report();
-        g_scrub_queue[1].u_queue.report();
-        g_scrub_queue[2].u_queue.report();
-        g_scrub_queue[3].u_queue.report();
         $display("RATES DONE");
     end
 
