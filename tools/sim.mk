@@ -51,8 +51,9 @@ XCHECK_FILES   ?= rtl/files.f
 XCHECK_RECORDS ?= tests/cases/reset_xcheck_records.hex
 XCHECK_DIR     ?= build/$(SIM_TOP)/reset_xcheck
 
-# Fewest clock gates: 79 FIFO entry gates and 16 per-channel gates
-XCHECK_GATES   ?= 95
+# Fewest clock gates: 79 FIFO entry gates, 5 gates of other load groups
+# and 16 per-channel gates
+XCHECK_GATES   ?= 100
 
 # The gate outputs are taken from the scopes of a dump at time 0
 reset_xcheck: $(XCHECK_FILES) tests/reset_xcheck_tb.sv $(XCHECK_RECORDS) scripts/gate_outputs.py
