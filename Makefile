@@ -134,6 +134,14 @@ ci-breakdown:
 	-$(MAKE) -o $(PNR_OUT)/final.odb -o $(PNR_OUT)/final.def breakdown
 	python3 scripts/report_gate.py cell_breakdown $(REPORT_LOGS)/cell_breakdown.log
 
+# The flow's final timing against sign-off's, endpoint by endpoint: the
+# 100 worst setup endpoints at the slow corner and the 100 worst hold
+# endpoints at the fast corner with aged capture clocks
+.PHONY: correlation
+correlation:
+	python3 scripts/timer_correlation.py --flow $(PNR_OUT)/reports/final_endpoints.rpt \
+	    --signoff $(BUILD)/signoff/$(DESIGN)/timing
+
 # Pins and size of the hand-off abstract against release 1.3, of which
 # this block is a drop-in replacement
 .PHONY: lef_check ci-lef

@@ -612,7 +612,7 @@ proc worst_slack_from {pins} {
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
 }
 
-proc delay_capture {macro readers ceiling} {
+proc delay_capture {macro readers ceiling {round 0}} {
     global cts
     set groups {}
     foreach reader $readers {
@@ -636,7 +636,7 @@ proc delay_capture {macro readers ceiling} {
         }
         set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
                            [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        set name "[cell_name [$macro getName]]_capture_$index"
+        set name "[cell_name [$macro getName]]_capture_${round}_$index"
         set start [worst_slack_to $data_pins]
         set best ""
         foreach cell $cts(capture_cells) {
@@ -744,6 +744,14 @@ dict for {macro clock_pins} $macro_clock_pins {
     }
     puts [format "clock: %-44s %d stages ahead%s, read slack %.3f ns" [plain_name [$macro getName]] $levels \
               [expr {$trim eq "" ? "" : " less $trim"}] $slack]
+
+    # A macro on a shallow leaf tree can run out of stages to move up; its
+    # capture registers under the margin then get a second delay stage.
+    if {$slack < $cts(advance_margin) && [llength $reader_iterms]} {
+        delay_capture $macro $reader_iterms $latest_register($clock) 1
+        set slack [worst_slack_to $readers]
+        puts [format "clock: %-44s read slack %.3f ns after a second capture stage" [plain_name [$macro getName]] $slack]
+    }
 }
 
 # ----------------------------------------------------------------------
