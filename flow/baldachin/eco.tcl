@@ -70,6 +70,79 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $trims] macro clock pins trimmed"
 
 # ----------------------------------------------------------------------
+# Capture registers on extracted wires
+# ----------------------------------------------------------------------
+
+# A read path still under the margin gets its capture registers clocked
+# later, one delay stage for the registers of each leaf net, bounded by
+# the clock's latest register and the margin of the paths that they
+# launch, as at the clock stage.
+set captures {}
+foreach clock $cts(clocks) {
+    set register_pins [flow_clock_pins_below [[$block findBTerm $clock] getNet]]
+    set latest($clock) [lindex [flow_arrival_range $register_pins] 1]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $floorplan(line_store)} {
+        continue
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set groups {}
+    foreach path [find_timing_paths -path_delay max -through [get_pins $outputs] -slack_max $eco(advance_margin) \
+                      -group_path_count 64 -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        set clock_pin [string range $end 0 [string last / $end]]CLK
+        set net [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]
+        if {$clock_pin ni [dict get [dict merge [dict create $net {}] $groups] $net]} {
+            dict lappend groups $net $clock_pin
+        }
+    }
+    set index 0
+    dict for {net pins} $groups {
+        set clock_pins [get_pins $pins]
+        set data_pins [get_pins [lmap pin $pins {string map {/CLK /D} $pin}]]
+        set start [get_property [lindex [find_timing_paths -path_delay max -to $data_pins] 0] slack]
+        set first [lindex $pins 0]
+        lassign [pin_xy [[$block findInst [string range $first 0 [string last / $first]-1]] findITerm CLK]] x y
+        set location [list [to_um $x] [to_um $y]]
+        set name "[regsub -all {[^A-Za-z0-9_]+} [plain_name [$inst getName]] _]_capture_eco_$index"
+        set best ""
+        foreach cell $cts(capture_cells) {
+            flow_trial_begin
+            insert_buffer -buffer_cell $cell -load_pins $clock_pins -buffer_name $name -net_name ${name}_net \
+                -location $location
+            set read [get_property [lindex [find_timing_paths -path_delay max -to $data_pins] 0] slack]
+            set launched [find_timing_paths -path_delay max -from $clock_pins]
+            set launch [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e9}]
+            set late [lindex [flow_arrival_range $clock_pins] 1]
+            flow_trial_undo
+            if {$late > $latest($eco(capture_clock)) || $launch < $eco(advance_margin) || $read <= $start} {
+                continue
+            }
+            set closes [expr {$read >= $eco(advance_margin)}]
+            if {$best eq "" || ($closes && (!$best_closes || $read < $best_read))
+                || (!$closes && !$best_closes && $read > $best_read)} {
+                set best $cell
+                set best_read $read
+                set best_closes $closes
+            }
+        }
+        if {$best ne ""} {
+            lappend captures [list $best $pins $name $location]
+            puts [format "eco: %-48s %d capture registers behind %s, read slack %.3f to %.3f ns" \
+                      [plain_name [$inst getName]] [llength $pins] $best $start $best_read]
+        }
+        incr index
+    }
+}
+puts "eco: [llength $captures] capture delay stages"
+
+# ----------------------------------------------------------------------
 # Clock balance on extracted wires
 # ----------------------------------------------------------------------
 
@@ -82,12 +155,17 @@ foreach trim $trims {
     insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name $name \
         -net_name ${name}_net -location $location
 }
+foreach capture $captures {
+    lassign $capture cell pins name location
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name $name \
+        -net_name ${name}_net -location $location
+}
 set balance [flow_balance_clocks $eco(balance_spread) $eco(balance_tolerance)]
 flow_clear_regions
 flow_keep_channel_drivers
 detailed_placement
 global_route -end_incremental
-if {[llength $balance] + [llength $trims] > 0} {
+if {[llength $balance] + [llength $trims] + [llength $captures] > 0} {
     detailed_route {*}$route_args
     flow_extract_corners $corners(rules)
 }

@@ -188,7 +188,11 @@ set cts(cluster_size)            8
 set cts(max_fanout)              8
 set cts(leaf_skew)               0.1
 set cts(advance_levels)          3
-set cts(advance_margin)          0.05
+# The read paths' margin at the clock stage, on placement estimates. The
+# routed wires of the first gated layout read the read paths up to
+# 0.04 ns worse than the estimates (run r13), and the ECO stage takes
+# back on extracted wires what they do not need.
+set cts(advance_margin)          0.10
 set cts(capture_cells)           {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts(trim_cells)              {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set cts(delay_driver)            sg13g2_buf_8
@@ -246,6 +250,7 @@ set eco(balance_tolerance)       0.03
 set eco(time_limit)              3600
 set eco(trunk_rounds)            3
 set eco(advance_margin)          0.06
+set eco(capture_clock)           clk_core
 
 # ----------------------------------------------------------------------
 # Final database
