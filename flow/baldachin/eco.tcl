@@ -195,6 +195,31 @@ flow_routed_repair $eco(rounds) $eco(setup_margin) $eco(hold_margin) $corners(ru
 # read again for what follows.
 flow_extract_corners $corners(rules)
 
+# ----------------------------------------------------------------------
+# Setup on the corners' capacitance
+# ----------------------------------------------------------------------
+
+# At nominal capacitance the routed repair saw the scorer's paths into
+# the trellis met, which read 0.17 ns short at 1.12 times it (run r13).
+# Rounds of setup repair on the scaled parasitics follow, each routed
+# and extracted again.
+for {set round 1} {$round <= $eco(scaled_rounds)} {incr round} {
+    set worst [worst_slack -max -scene [lindex $corners(scenes) 0]]
+    puts [format "eco: scaled round %d, worst setup %.3f ns" $round $worst]
+    if {$worst >= $eco(scaled_setup_margin)} {
+        break
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco(scaled_setup_margin)
+    flow_clear_regions
+    flow_keep_channel_drivers
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    flow_extract_corners $corners(rules)
+}
+flow_report_scenes $report "Slack after setup repair on the corners' capacitance"
+
 foreach {scene mode role kit_corner} $corners(scenes) {
     set_scene $scene
     unset_path_exceptions -hold -to $macros

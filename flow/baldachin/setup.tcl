@@ -251,6 +251,10 @@ set eco(time_limit)              3600
 set eco(trunk_rounds)            3
 set eco(advance_margin)          0.06
 set eco(capture_clock)           clk_core
+# Setup aim of the rounds on the corners' capacitance, the release margin
+# of +0.037 ns and some of the 0.010 ns that the flow's timer may differ
+set eco(scaled_rounds)           3
+set eco(scaled_setup_margin)     0.045
 
 # ----------------------------------------------------------------------
 # Final database
