@@ -38,13 +38,13 @@ proc flow_begin {stage} {
     foreach lib $flow(slow_libs) {
         read_liberty $lib
     }
-    set_dont_use $flow(excluded_cells)
     puts "flow: stage $stage of $block, $flow(threads) threads"
 }
 
 proc flow_open {database} {
     global flow
     read_db $flow(results)/$database.odb
+    set_dont_use $flow(excluded_cells)
 }
 
 proc flow_save {database} {
