@@ -146,7 +146,7 @@ module mpia_output (
     // the pointer advances unless the head takes the point directly.
     logic        head_valid_q;
     logic [63:0] head_q;
-    logic [63:0] entry_q [STORED];
+    logic [STORED-1:0][63:0] stored;
     logic [3:0]  write_pointer_q;
     logic [3:0]  read_pointer_q;
     logic [3:0]  stored_count_q;
@@ -169,8 +169,9 @@ module mpia_output (
     // Each entry is clocked only for its store. Its gate is forced on by
     // scan_en alone, so that points keep their order in test mode.
     for (genvar entry = 0; entry < STORED; entry++) begin : g_entry
-        logic entry_store;
-        logic entry_clock;
+        logic        entry_store;
+        logic        entry_clock;
+        logic [63:0] entry_q;
 
         assign entry_store = store && write_pointer_q == 4'(entry);
 
@@ -182,8 +183,10 @@ module mpia_output (
         );
 
         always_ff @(posedge entry_clock) begin
-            entry_q[entry] <= out4_point_q;
+            entry_q <= out4_point_q;
         end
+
+        assign stored[entry] = entry_q;
     end
 
     // Both choices of the head are formed from registers, so pt_ready
@@ -201,7 +204,7 @@ module mpia_output (
         oldest_entry = 64'd0;
         for (int entry = 0; entry < STORED; entry++) begin
             if (read_pointer_q == 4'(entry)) begin
-                oldest_entry = entry_q[entry];
+                oldest_entry = stored[entry];
             end
         end
     end

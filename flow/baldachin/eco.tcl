@@ -103,11 +103,11 @@ foreach inst [$block getInsts] {
         }
     }
     set index 0
-    dict for {net pins} $groups {
-        set clock_pins [get_pins $pins]
-        set data_pins [get_pins [lmap pin $pins {string map {/CLK /D} $pin}]]
+    dict for {net capture_pins} $groups {
+        set clock_pins [get_pins $capture_pins]
+        set data_pins [get_pins [lmap pin $capture_pins {string map {/CLK /D} $pin}]]
         set start [get_property [lindex [find_timing_paths -path_delay max -to $data_pins] 0] slack]
-        set first [lindex $pins 0]
+        set first [lindex $capture_pins 0]
         lassign [pin_xy [[$block findInst [string range $first 0 [string last / $first]-1]] findITerm CLK]] x y
         set location [list [to_um $x] [to_um $y]]
         set name "[regsub -all {[^A-Za-z0-9_]+} [plain_name [$inst getName]] _]_capture_eco_$index"
@@ -133,9 +133,9 @@ foreach inst [$block getInsts] {
             }
         }
         if {$best ne ""} {
-            lappend captures [list $best $pins $name $location]
+            lappend captures [list $best $capture_pins $name $location]
             puts [format "eco: %-48s %d capture registers behind %s, read slack %.3f to %.3f ns" \
-                      [plain_name [$inst getName]] [llength $pins] $best $start $best_read]
+                      [plain_name [$inst getName]] [llength $capture_pins] $best $start $best_read]
         }
         incr index
     }
@@ -156,8 +156,8 @@ foreach trim $trims {
         -net_name ${name}_net -location $location
 }
 foreach capture $captures {
-    lassign $capture cell pins name location
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name $name \
+    lassign $capture cell capture_pins name location
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $capture_pins] -buffer_name $name \
         -net_name ${name}_net -location $location
 }
 set balance [flow_balance_clocks $eco(balance_spread) $eco(balance_tolerance)]
