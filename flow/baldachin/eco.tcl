@@ -189,10 +189,11 @@ foreach {scene mode role kit_corner} $corners(scenes) {
 }
 set_scene [lindex $corners(scenes) 0]
 
-flow_routed_repair $eco(rounds) $eco(setup_margin) $eco(hold_margin) $corners(rules) $route_args $repair(slew_margin)
+flow_routed_repair $eco(rounds) $eco(setup_margin) $eco(hold_margin) [flow_slow_rules $corners(rules)] \
+    $route_args $repair(slew_margin)
 
-# The routed repair times its own nominal extraction; the corners are
-# read again for what follows.
+# The routed repair times its own extraction at the slow corner's
+# capacitance; the corners are read again for what follows.
 flow_extract_corners $corners(rules)
 
 # ----------------------------------------------------------------------
@@ -201,8 +202,8 @@ flow_extract_corners $corners(rules)
 
 # At nominal capacitance the routed repair saw the scorer's paths into
 # the trellis met, which read 0.17 ns short at 1.12 times it (run r13).
-# Rounds of setup repair on the scaled parasitics follow, each routed
-# and extracted again.
+# Rounds of setup repair on the scaled parasitics follow where a path is
+# still short, each routed and extracted again.
 for {set round 1} {$round <= $eco(scaled_rounds)} {incr round} {
     set worst [worst_slack -max -scene [lindex $corners(scenes) 0]]
     puts [format "eco: scaled round %d, worst setup %.3f ns" $round $worst]
@@ -230,16 +231,26 @@ set_scene [lindex $corners(scenes) 0]
 # Hold ends left over
 # ----------------------------------------------------------------------
 
-# Hold repair can leave a few ends in every round. Each gets a delay
-# cell of its own at the load pin, and the touched nets are routed anew.
+# Hold repair can leave a few ends in every round, and it worked at the
+# slow corner's capacitance, under which the fast corner's data paths
+# read slower than sign-off's. Each end under the hold goal on the
+# corners' capacitance gets a delay cell of its own at the load pin,
+# where its setup slack has room for the cell, and the touched nets are
+# routed anew.
 set left {}
 foreach {scene mode role kit_corner} $corners(scenes) {
-    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 \
+    foreach path [find_timing_paths -path_delay min -slack_max $eco(hold_goal) -group_path_count 1000 \
                       -endpoint_path_count 1 -scene $scene] {
         set pin [get_property $path endpoint]
-        if {[get_full_name $pin] ni [lmap entry $left {get_full_name $entry}]} {
-            lappend left $pin
+        if {[get_full_name $pin] in [lmap entry $left {get_full_name $entry}]} {
+            continue
         }
+        set setup [lindex [find_timing_paths -path_delay max -to $pin] 0]
+        if {$setup ne "" && [get_property $setup slack] < $eco(hold_setup_room)} {
+            puts "eco: hold end [get_full_name $pin] left, setup slack [get_property $setup slack] ns"
+            continue
+        }
+        lappend left $pin
     }
 }
 set index 0

@@ -225,8 +225,8 @@ set repair(scan_hold_cells)      {sg13g2_dlygate4sd2_1 0.14 0.34
 # routing against one flat share when Metal2 is the crowded layer.
 set route(adjustments)           {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(trunk_layers)          Metal4-Metal5
-set route(setup_margin)          0.0
-set route(hold_margin)           0.03
+set route(setup_margin)          0.03
+set route(hold_margin)           0.05
 set route(macro_hold_margin)     0.07
 set route(diode_cell)            sg13g2_antennanp
 set route(antenna_margin)        30
@@ -241,8 +241,13 @@ set route(seed)                  0
 # ----------------------------------------------------------------------
 
 set eco(rounds)                  3
-set eco(setup_margin)            0.0
-set eco(hold_margin)             0.02
+set eco(setup_margin)            0.045
+set eco(hold_margin)             0.06
+# Hold aim of the delay cells on the corners' capacitance, the release
+# margin of +0.050 ns and some, and the setup slack an end must have for
+# a cell (twice its slow delay)
+set eco(hold_goal)               0.06
+set eco(hold_setup_room)         0.5
 set eco(macro_hold_margin)       0.07
 set eco(hold_cell)               sg13g2_dlygate4sd1_1
 set eco(balance_spread)          0.35

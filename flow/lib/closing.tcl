@@ -90,6 +90,18 @@ proc flow_estimate {kind} {
     flow_corner_parasitics $folder/nominal.spef
 }
 
+# Rules whose capacitance is the slow corner's, for the routed repair,
+# whose own extractions have one model for every corner. Setup is decided
+# at the slow corner; hold is read again on each corner's capacitance.
+proc flow_slow_rules {rules} {
+    global flow corners
+    set folder $flow(results)/parasitics
+    file mkdir $folder
+    exec python3 $flow(root)/scripts/rules_scale.py --factor [dict get $corners(capacitance) slow] \
+        $rules $folder/slow.rules
+    return $folder/slow.rules
+}
+
 proc flow_extract_corners {rules} {
     global flow
     set folder $flow(results)/parasitics/$::flow_stage
