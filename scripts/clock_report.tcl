@@ -56,9 +56,10 @@ if {$routed} {
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $corners(rules)
     write_spef $spef
-    read_spef $spef
-    file delete $spef
-    set wires "extracted wires"
+    exec python3 $root/scripts/spef_corner.py --factor [dict get $corners(capacitance) slow] $spef $spef.slow
+    read_spef $spef.slow
+    file delete $spef $spef.slow
+    set wires "extracted wires, capacitance times [dict get $corners(capacitance) slow] as sign-off times the slow corner"
 } else {
     set_wire_rc -signal -layer $flow(wire_layer_signal)
     set_wire_rc -clock  -layer $flow(wire_layer_clock)
