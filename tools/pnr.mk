@@ -28,7 +28,7 @@ define pnr_stage
 endef
 
 .PHONY: floorplan scan_swap grid global_place scan_stitch detail_place place pnr_timing pnr_clean \
-        cts route final final_timing gds clock_report trunk_report
+        cts route final final_timing gds clock_report clock_report_cts trunk_report
 
 floorplan:    $(PNR_OUT)/1_floorplan.odb $(PNR_OUT)/1_floorplan.png
 scan_swap:    $(PNR_OUT)/2_scan_swap.odb
@@ -145,6 +145,12 @@ clock_report: $(PNR_OUT)/final.odb
 	    -log $(PNR_OUT)/logs/clock_report.log scripts/clock_report.tcl > /dev/null
 	@sed -n '/^clock_report:/,$$p' $(PNR_OUT)/logs/clock_report.log
 	@tail -n 1 $(PNR_OUT)/logs/clock_report.log | grep -q '^clock_report: pass'
+
+# The same report on the clock stage's database, on placement estimates
+clock_report_cts: $(PNR_OUT)/7_clock.odb
+	LAYOUT=$(PNR_OUT)/7_clock.def $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) \
+	    -log $(PNR_OUT)/logs/clock_report_cts.log scripts/clock_report.tcl > /dev/null
+	@sed -n '/^clock_report:/,$$p' $(PNR_OUT)/logs/clock_report_cts.log
 
 trunk_report: $(PNR_OUT)/final.odb
 	LAYOUT=$(PNR_OUT)/final.odb LISTING=$(PNR_OUT)/reports/trunk_segments.rpt FLOW_HOOKS=$(PNR_HOOKS) $(LAYPNR) -exit -no_splash \
