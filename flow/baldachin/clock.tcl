@@ -398,6 +398,24 @@ foreach clock $cts(clocks) {
     array unset gate_tap
 }
 
+# A trunk buffer whose taps all went drives nothing, and goes with its
+# net (on clk_fe, where the gated entries leave few other registers).
+foreach clock $cts(clocks) {
+    set kept {}
+    foreach net [lreverse $trunk_nets($clock)] {
+        if {[llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
+            set buffer [[driver_of $net] getInst]
+            puts "clock: [$buffer getName] drives no tap and goes"
+            set trunk_insts [lsearch -all -inline -not -exact $trunk_insts $buffer]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            continue
+        }
+        lappend kept $net
+    }
+    set trunk_nets($clock) [lreverse $kept]
+}
+
 # Trunk nets keep the fanout limit with the taps and gate taps on them.
 foreach clock $cts(clocks) {
     foreach net $trunk_nets($clock) {
