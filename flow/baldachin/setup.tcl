@@ -179,7 +179,10 @@ set cts(gate_level)              1
 # the latest tap's on clk_core (run r13, first clock stage).
 set cts(small_gate_level)        {clk_core 2 clk_fe 2}
 set cts(gate_driver_cell)        sg13g2_buf_16
-set cts(gate_leaf_cell)          sg13g2_buf_4
+# An entry's eight registers of a leaf part can lie some hundred um
+# apart; behind sg13g2_buf_4 their clock pins reached 235 ps of slew at
+# the typical corner (limit 150 ps, run r13).
+set cts(gate_leaf_cell)          sg13g2_buf_16
 set cts(quantile)                0.01
 set cts(blocked_masters)         RM_IHPSG13_2P_256x32_c2_bm_bist
 set cts(gate_cells)              {sg13g2_slgcp_1 sg13g2_lgcp_1}
