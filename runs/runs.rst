@@ -20,7 +20,9 @@ layout's. Run r11 adds the timing ECO (ECO 2) that moves sign-off to the
 kit's standard-cell Liberty and left its setup goal open; run r12 gives
 the SRAM read paths' capture registers a cell with a shorter setup time
 and is release 1.3. The slacks of r11 and r12 are timed with the kit's
-copy, those of r08 to r10 with the flow platform's. The trials of the area recovery (t1 to t8), the rejected ones
+copy, those of r08 to r10 with the flow platform's. Run r13 is the
+first layout of release 2.0, a new implementation with clock-gated FIFO
+entries; its TNS is the flow's on the hand-off parasitics. The trials of the area recovery (t1 to t8), the rejected ones
 among them, are tabled in the record of r09.
 
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================
@@ -38,4 +40,5 @@ r09   ac0abcb  sign-off      +0.037    0          +0.050    0         0      1.9
 r10   1fccf5b  sign-off      +0.037    0          +0.050    0         0      1.900        SIGNOFF PASS of ECO 1, release 1.2
 r11   d4636e2  sign-off      +0.028    0          +0.052    0         0      1.902        ECO 2 on the kit's Liberty, release 1.3
 r12   97ec1bb  sign-off      +0.045    0          +0.052    0         0      1.903        SIGNOFF PASS of ECO 2, release 1.3
+r13   841c638  sign-off      -0.119    -12.316    +0.004    0         0      1.826        first gated layout, 109.4 mW
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================
