@@ -202,15 +202,21 @@ flow_extract_corners $corners(rules)
 
 # At nominal capacitance the routed repair saw the scorer's paths into
 # the trellis met, which read 0.17 ns short at 1.12 times it (run r13).
-# Rounds of setup repair on the scaled parasitics follow where a path is
-# still short, each routed and extracted again.
+# Rounds of design and setup repair follow where a path is still short,
+# each routed and extracted again. The repairs time the tool's own
+# extraction at the slow corner's capacitance, which follows the nets
+# that they change; on parasitics read from a file, a changed net kept
+# its old values, and a repair left a 1.56 ns slew on a long net of the
+# output stage unbuffered (release trial of run r14).
 for {set round 1} {$round <= $eco(scaled_rounds)} {incr round} {
     set worst [worst_slack -max -scene [lindex $corners(scenes) 0]]
     puts [format "eco: scaled round %d, worst setup %.3f ns" $round $worst]
     if {$worst >= $eco(scaled_setup_margin)} {
         break
     }
+    flow_extract [flow_slow_rules $corners(rules)]
     global_route -start_incremental
+    flow_repair_design
     repair_timing -setup -setup_margin $eco(scaled_setup_margin)
     flow_clear_regions
     flow_keep_channel_drivers

@@ -228,8 +228,12 @@ set repair(scan_hold_cells)      {sg13g2_dlygate4sd2_1 0.14 0.34
 # routing against one flat share when Metal2 is the crowded layer.
 set route(adjustments)           {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(trunk_layers)          Metal4-Metal5
-set route(setup_margin)          0.03
-set route(hold_margin)           0.05
+set route(setup_margin)          0.0
+# At 0.05 ns the global route's hold repair filled the two-port pin
+# channels with delay cells, which legalization scattered up to 500 um
+# from their pins (1.96 ns of slew at an SRAM data pin, release trial of
+# run r14); the ECO stage takes hold to its aim on the routed database.
+set route(hold_margin)           0.03
 set route(macro_hold_margin)     0.07
 set route(diode_cell)            sg13g2_antennanp
 set route(antenna_margin)        30
