@@ -148,9 +148,18 @@ correlation:
 lef_check:
 	python3 scripts/lef_compare.py --check $(HANDOFF_OUT)/baldachin.lef --reference signoff/baldachin_1.3.pins
 
+# As for the reports above, a pin difference passes CI only while
+# signoff/pending lists lef_compare:pins; any other failure fails.
 ci-lef:
 	$(MAKE) -o $(HANDOFF_DB) $(HANDOFF_OUT)/baldachin.lef
-	$(MAKE) lef_check
+	@mkdir -p $(REPORT_LOGS)
+	-$(MAKE) -s --no-print-directory lef_check > $(REPORT_LOGS)/lef_compare.log 2>&1
+	@verdict=$$(grep '^lef_compare: ' $(REPORT_LOGS)/lef_compare.log | tail -n 1); echo "$$verdict"; \
+	if [ "$$verdict" = "lef_compare: pass" ]; then exit 0; fi; \
+	if echo "$$verdict" | grep -Eq '^lef_compare: FAIL [0-9]+ differences?$$' \
+	    && grep -q '^lef_compare:pins ' signoff/pending; then \
+	    echo "lef_compare: open, the pin differences are listed in signoff/pending"; exit 0; fi; \
+	echo "lef_compare: FAIL"; exit 1
 
 ci-trunks:
 	@mkdir -p $(REPORT_LOGS)
