@@ -19,9 +19,13 @@ off, its open items and their figures stand in ``signoff/pending``.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views of release 1.3 below from the routed
+The views and figures of this section are release 1.3's, the signed-off
+release; at its commit (75e3577) ``make handoff`` builds the views below
+from the routed
 database of the ECO 2 layout (``build/eco2/flow/final.odb``), the DEF
-written beside it and the GDS, into ``build/eco2/handoff/``. The make
+written beside it and the GDS, into ``build/eco2/handoff/``. At later
+commits it builds release 2.0's views into ``build/baldachin/handoff/``,
+which are not handed off until 2.0 signs off. The make
 variables ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
 ``HANDOFF_SIGNOFF`` name another layout and its sign-off report,
 ``HANDOFF_OUT`` another folder, and ``HANDOFF_CELL_LIBRARY`` the

@@ -12,146 +12,116 @@ previous echo, runs a per-channel Viterbi search over zones, and sends one
 ![Routed baldachin without fill, run r12 (release 1.3): SRAM macros in blue, standard cells in grey, clock trunks in red and tap nets in amber; the power grid is not drawn](doc/images/baldachin_layout.png)
 
 The picture is made by `make picture` (`scripts/layout_picture.py`) from
-the routed DEF of the ECO 2 layout of run r12.
+the routed DEF of the ECO 2 layout of run r12 (release 1.3); no layout of
+release 2.0 has signed off yet.
 
-**Status: release 1.3, signed off with the kit's standard-cell
-Liberty.** Release 1.3 is release 1.2 with a timing ECO on its routed
-database (ECO 2, `eco/eco2`), which moves sign-off from the flow
-platform's copy of the standard-cell Liberty (revision 0.1.3) to the
-kit's own (revision 0.1.4) at every corner. With the kit's copy, release
-1.2 missed setup by 0.073 ns and held +0.024 ns of aged hold. ECO 2 sizes
-eight drivers in place, gives the 56 registers that capture SRAM read
-paths under the margin a scan cell with a shorter setup time (its set
-input tied high), and gives 121 register data pins a delay cell; it moves
-no cell and leaves the clock trees as they were. Run r12, from a clean
-checkout, rebuilt releases 1.1 and 1.2 and signed them off unchanged
-(`SIGNOFF PASS baldachin`, `SIGNOFF PASS baldachin_eco1`), and gave
-`SIGNOFF PASS baldachin_eco2` for release 1.3, with setup +0.045 ns and
-hold +0.052 ns. The project's checks pass on the ECO 2 layout, the
-hand-off views are built with the kit's Liberty and read back equal to
-sign-off at the report's 0.001 ns, and the record is `runs/r12-eco2-capture-registers.rst`
-(run r11, `runs/r11-eco2-kit-liberty.rst`, is the first ECO 2 layout,
-which left setup at +0.028 ns). Release 1.2's ECO (ECO 1, `eco/eco1`)
-and the frozen RTL, constraints and flow of release 1.1 are kept as they
-are.
+**Status: release 1.3 (commit 75e3577) is the signed-off release. Release
+2.0 is implemented and laid out at HEAD but not signed off:** its setup
+misses by 0.119 ns at sign-off, its clk_core skew over every sink is
+0.762 ns against 0.6 ns, and its pins do not yet sit where release 1.3's
+do. The open items stand in `signoff/pending` with their figures.
+
+Release 2.0 is a new implementation of the block, meant as a drop-in
+replacement for release 1.3 with the same outline, pins, macro placement
+and clock structure (the pins are still open). Its RTL is release 1.1's with the crossing FIFO's reset
+handshake of release 1.2 folded in, and clock gates on the 64 crossing
+FIFO entries, the 15 output FIFO entries, the drop count and the four
+scrub queues (specification, section 11.4). The flow, synthesis and
+sign-off read the kit's standard-cell Liberty (revision 0.1.4) at every
+corner, time the slow and fast corners at sign-off's capacitance (1.12 and
+0.88 times nominal) and use no cell of the kit's exclusion lists besides
+the clock gate cell and physical cells. At HEAD, `make` builds release
+2.0 and `make signoff` runs its sign-off.
 
 ## Targets and results
 
-The targets are the specification's, with the release goals on cell area,
-instances and power, and the ECO's own. Every figure of release 1.3 is
-from run r12 (records in `runs/`), timed with the kit's standard-cell
-Liberty; release 1.2's are from run r10, timed with the platform's copy.
+Release 2.0's figures are from run r14, a clean checkout of commit
+55800f4 with an empty build folder (`runs/r14-release-trials.rst`), and
+from run r13, the first gated layout (`runs/r13-first-gated-layout.rst`).
+Release 1.3's figures are from run r12.
 
-| Target | Limit | Release 1.3 (r12, ECO 2 layout) |
-|---|---|---|
-| Verdicts, configurations of 1.1 and 1.2 | SIGNOFF PASS, unchanged | SIGNOFF PASS, SIGNOFF PASS |
-| Verdict, ECO 2 configuration, four modes | SIGNOFF PASS with the same limits | SIGNOFF PASS |
-| Standard-cell Liberty at sign-off | the kit's copy (0.1.4) at slow, typical and fast | the kit's copy at all three corners |
-| Setup, kit's Liberty, grade's derates | at least +0.037 ns in every mode | +0.045 ns (func and func_aged, slow corner: an SRAM read path of line-store slot 2 bank 3 whose register kept its cell, at +0.047 ns at the start) |
-| Hold, fast corner, fresh and aged | at least +0.050 ns in every mode | +0.079 ns fresh, +0.052 ns aged |
-| Frozen against the 1.2 layout | cells moved 0; clock tree, ports, logic, pins, pin order, outline unchanged | 0 moved, 64 resized in place (8 sizes, 56 capture registers), 177 added (121 delay cells, 56 tie cells), 0 removed, 526 nets rerouted; the rest unchanged |
-| Size | at most 115,000 instances and 1,950,000 um2 of cells | 114,898 instances in the routed netlist, 1,902,520 um2 of cells |
-| Power | workload of the testbench, typical corner, kit's Liberty; at most 132.68 mW | 131.23 mW |
-| Insertion delay | 3.0 ns clk_core, 2.7 ns clk_fe, slow corner | 2.057 ns, 1.393 ns (clock trees of release 1.1) |
-| Skew | 0.6 ns over every sink, macro clock pins included | clk_core 0.522 ns, clk_fe 0.217 ns |
-| Transition | 1.0 ns data, 0.5 ns clock; 150 ps clock at the typical corner | data 0.936 ns worst; clock 84 ps at the typical corner |
-| ECO timer against sign-off | within 0.010 ns per mode and corner, or the cause named | within 0.0007 ns at every mode and corner whose worst path runs between registers or from an SRAM (every hold, and setup at the slow corner); the other setup figures are input-port paths, 0.013 to 0.027 ns apart, causes named (review row P29) |
-| Hand-off read-back | within 0.010 ns per mode and corner, kit's Liberty | no difference at the report's 0.001 ns, at all 12 |
-| Outline | frozen at RTL freeze, die area at most 5,060,000 um2 | die 2,655.84 x 1,905.12 um (5,059,694 um2), unchanged |
-| Static IR drop | 3% per rail | 0.147% |
-| DRC, LVS, antennas | no violation, no waiver | pass, pass, pass |
-| Throughput, coverage, mutants | 1000 echoes per 1000 cycles; 90% lines and branches; 85% and 70% of the mutants | 1000; pass; pass |
-
-Release 1.2 (run r10, tag v1.2), timed with the platform's copy: setup
-+0.037 ns, hold +0.077 / +0.050 ns, 114,721 instances, 1,900,335 um2,
-129.4 mW; with the kit's copy the same layout reads setup -0.073 ns and
-hold +0.024 ns aged (run r11). Release 1.1 (run r09, commit ac0abcb):
-setup +0.037 ns, hold +0.077 / +0.050 ns, 114,718 instances, 129.4 mW,
-with the condition that `clk_core` runs while `rst_fe_n` is asserted.
+| Figure | Release 1.3 (r12) | Release 2.0 target | Release 2.0 now (run r14, commit 55800f4) |
+|---|---|---|---|
+| verdict, four modes | SIGNOFF PASS (ECO 2) | SIGNOFF PASS, kit's Liberty at slow, typical and fast | not signed off: sign-off's timing and electrical checks run on the layout, setup fails (full run not completed this session) |
+| power, workload, typical | 131.23 mW | at most 115.0 mW | 109.4 mW on the first gated layout (run r13); by group in `runs/r13-first-gated-layout.rst` |
+| setup, every mode | +0.045 ns | at least +0.037 ns | -0.119 ns (scorer to trellis) |
+| hold, fast, fresh and aged | +0.079 / +0.052 ns | at least +0.050 ns | +0.056 ns aged on the flow's timing; sign-off not read this session |
+| cells outside the kit's allowed set | 56 sg13g2_sdfbbp_1 | none beyond the clock gate cell and physical cells | 100 sg13g2_slgcp_1 (the gates), physical cells; the flow bars the kit's exclusion lists |
+| instances, routed netlist | 114,898 | at most 112,000 | cell breakdown passes (run r14); 103,881 on run r13 |
+| cell area | 1,902,520 um2 | at most 1,880,000 um2 | cell breakdown passes (run r14); 1,825,952 um2 on run r13 |
+| insertion delay, slow | 2.057 / 1.393 ns | at most 3.0 / 2.7 ns | 2.250 / 1.684 ns (project clock report) |
+| skew, every sink | 0.522 / 0.217 ns | at most 0.6 ns | 0.762 / 0.302 ns (clk_core misses) |
+| trunks | every segment on Metal4 or Metal5 at double width | the same | trunk report passes |
+| LEF abstract against 1.3 | | same size, pins, layers and shapes | size and layers equal; 179 pin shapes moved (open) |
+| flow timer against sign-off | worst slacks within 0.0007 ns | 100 worst setup and hold endpoints within 0.010 ns | within 0.0070 ns (setup) and 0.0005 ns (hold) between registers, port paths 0.0122 ns with the cause named (run r13) |
+| hand-off read-back | no difference at 0.001 ns | within 0.010 ns | not built for 2.0 |
+| throughput, coverage, mutants | 1000; pass; pass | 1000; pass; pass | 1000; pass; pass (run r13 sign-off) |
+| IR drop, DRC, LVS, antennas | 0.147%; pass | within 3%; pass | pass on run r13 |
 
 ## Releases
 
-| Release | Commit | Run | Layout | Standard-cell Liberty at sign-off |
-|---|---|---|---|---|
-| 1.3 | tag v1.3 (layouts signed off at 97ec1bb) | r12 | release 1.2 with ECO 2, `build/eco2/flow/` | the kit's copy, 0.1.4 |
-| 1.2 | tag v1.2 (layout signed off at 1fccf5b) | r10 | release 1.1 with ECO 1, `build/eco1/flow/` | the flow platform's copy, 0.1.3 |
-| 1.1 | ac0abcb | r09 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
-| 1.0 | aa24a76 | r08 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
-
-Release 1.3's layouts were signed off at commit d4636e2; the commits
-after it up to tag v1.3 change the documents and the run records, and no
-file that the layouts are built from. At release 1.3, `make` builds release 1.1 (its RTL, constraints and flow
-are kept as they are, and its routed DEF is the same byte for byte),
-`make eco` applies ECO 1 to that database (release 1.2) and `make teco`
-applies ECO 2 to ECO 1's (release 1.3). `make signoff` signs off all
-three with their own configurations: `signoff/baldachin.toml` and
-`signoff/baldachin_eco1.toml` with the platform's copy, as releases 1.1
-and 1.2 were signed off, and `signoff/baldachin_eco2.toml` with the
-kit's. The older releases are also built at their own commits:
+Each signed-off release is built at its own commit, which a clean clone
+reaches by hash (the repository carries no tags):
 
     git clone REPOSITORY baldachin && cd baldachin
-    git checkout v1.3        # or v1.2, ac0abcb for 1.1, aa24a76 for 1.0
+    git checkout COMMIT
     make signoff SIGNOFF_ARGS=--record
 
 The sign-off command compares `runs/signoff.csv` of the commit it runs in,
-so `--record` is needed at the older commits.
+so `--record` is needed at the older commits. At the commits of releases
+1.2 and 1.3, `make signoff` builds release 1.1 and applies the ECOs to its
+routed database (`make eco`, `make teco`), then signs off each layout with
+its own configuration.
 
-## ECOs
+| Release | Commit | Run | Layout | Standard-cell Liberty at sign-off |
+|---|---|---|---|---|
+| 1.3 | 75e3577 (layouts signed off at 97ec1bb) | r12 | release 1.2 with ECO 2, `build/eco2/flow/` | the kit's copy, 0.1.4 |
+| 1.2 | 4dc12ff (layout signed off at 1fccf5b) | r10 | release 1.1 with ECO 1, `build/eco1/flow/` | the flow platform's copy, 0.1.3 |
+| 1.1 | ac0abcb | r09 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
+| 1.0 | aa24a76 | r08 | `build/baldachin/flow/` | the flow platform's copy, 0.1.3 |
 
-A change after release is made as an ECO on the released routed database,
-and the frozen design's RTL, testbench, constraints and flow stay as they
-are. A functional ECO (ECO 1) changes the logic; a timing ECO (ECO 2)
-only sizes and adds delay cells. An ECO named NAME holds, in `eco/NAME`, its RTL and testbench patches
-(`*.patch`), `edit.tcl` with the netlist edits as plain commands that find
-their objects by query and name the new cells after the change, `tests`
-with the testbench cases to run on its netlist, and `design.json` for its
-sign-off configuration `signoff/baldachin_NAME.toml`, which has a
-[frozen] table against the release's routed DEF.
-
-| Command | Does |
-|---|---|
-| `make eco ECO=NAME` | patched copy of the RTL and testbench in `build/NAME/src`, its synthesis (the equivalence reference), and the edit stage on the release's routed database, which places the new cells in the fill nearest their pins, routes the touched nets, times every path through the new cells and writes the database, DEF, GDS and netlists |
-| `make eco_checks ECO=NAME` | equivalence with the patched RTL, scan shift, four-state reset of the patched RTL and of the netlist, the ECO's cases on its netlist and, failing, on the release RTL, clock and trunk reports, breakdown |
-| `make teco` | ECO 2: extraction of ECO 1's layout as sign-off extracts, the capture stage (the registers that capture SRAM read paths under the setup margin plus guard, from the timer's path list), the edit stage (those registers on the scan cell with the shorter setup time, their set pins tied high; timing with the kit's Liberty at every corner; sizes and delay cells decided from the path list, placed in the fill, touched nets routed), a new extraction, the timing stage that writes the final database only with no negative slack and hold at +0.050 ns, and the GDS; `eco/eco2/edit.tcl` holds its margins and cells, and its stage report lists every edit as a command |
-| `make teco_measure`, `make teco_correlation` | the sign-off measurement of ECO 1's layout with the kit's Liberty, and the comparison of the ECO timer with sign-off at every mode and corner, on the start and on the routed ECO, failing past 0.010 ns where `eco/eco2/timer_causes` names no cause |
-| `make teco_whatif` | what-if timings of the ECO 2 layout with one net's parasitics scaled (the cases of `eco/eco2/whatif`), each into `build/eco2/whatif/CASE.rpt`; run r12 used it on the first ECO 2 layout to bound what a wire on an SRAM's clock tap net could give |
+Release 1.3's layouts were signed off at commit 97ec1bb; the commits after
+it up to 75e3577 change only records and documents.
 
 ## Known limits
 
 These stand beside the sign-off result:
 
-- Release 1.3's setup margin on the SRAM read paths comes from the
-  capture registers' cell: 56 read registers use sg13g2_sdfbbp_1, which
-  the kit's Liberty marks dont_use (as it does the clock gates that the
-  flow instantiates), so synthesis and repair never pick it; it is placed
-  by name, with SET_B tied high (review row P27).
-- The release 1.1 flow times the slow corner at the extraction rules'
-  nominal capacitance, where sign-off scales it by 1.12 (review row
-  P26). Its scripts are frozen; a next full implementation should time
-  each corner with that corner's scaled parasitics, as ECO 2 does.
-- The place-and-route timer differs from sign-off by up to 0.022 ns on
-  input-port paths (review row P29); the worst setup paths that ECO 2 sized
-  run between registers, where the worst slacks agree within 0.0003 ns.
-- The logic check proves 14,635 of 14,707 registers' next states equal to
-  the RTL; the other 72 (scorer branch costs) rest on 64 random runs of
-  20,000 cycles with no difference.
+- Release 1.3 relies on sg13g2_sdfbbp_1 for 56 SRAM capture registers. The
+  kit's standard-cell release notes (revision 0.1.3 changes) declare that
+  cell obsolete and not recommended, and the kit's synthesis and
+  placement exclusion lists bar it (review rows P27 and G5). Release 2.0
+  does not use it.
+- The only cell of the kit's exclusion lists in release 2.0 is
+  sg13g2_slgcp_1, the integrated clock gate, besides physical cells; it
+  is marked dont_use in the kit's Liberty as such gates are, and is
+  instantiated by name in the clock gate wrapper (review row V6).
+- The flow's repairs before the routed database estimate the nets that
+  they change at nominal capacitance; each stage reads the corners'
+  scaled parasitics again before it reports or decides, and the routed
+  repair extracts at the slow corner's capacitance (review row P26).
+- The place-and-route timer differs from sign-off by up to 0.027 ns on
+  input-port paths (review rows P29 and G4); `make correlation` names the
+  cause for each such endpoint among the 100 worst.
+- The per-channel clock gates stay forced on by `test_mode`, so scan
+  capture does not observe their enables (review row V8).
+- An `rst_fe_n` assertion while the core still takes records clears the
+  write pointer bits in no set order, so an entry's enable can pulse at a
+  clk_fe edge; release 1.3's hold multiplexers had the same window (review
+  row V4).
+- The output FIFO entry at the write pointer is also loaded when the head
+  takes a point directly (its enable is the registered push with the
+  head full), which run r13 measured as 36% of the cycles for one entry.
+- The logic check proves the routed netlist's registers against the RTL
+  as the sign-off command reports; the scorer's 72 branch-cost registers
+  rest on random simulation, as in release 1.1.
 - While `clk_core` is stopped its outputs keep their values, so
   `st_ready` can stay high while the write side waits after `rst_fe_n`
   and ignores records (integration notes, section 4).
-- ECO 1's testbench cases run at the nominal clock periods, one seed and
-  five restart phases of `clk_core`; a stop one edge after the assertion
-  is checked against bounds only.
-- The instance count of release 1.3 is 102 under its target of 115,000.
-  The count moves by about 1,000 between flow variants that differ only
-  in the placement of a few tie cells (trials t6 and r09 of the r09
-  record), so a change of the release flow may take it over; `make ci`
-  fails then.
 - The slow Liberty model carries the long-life grade's derates in its
   timing checks only, not in its clock-to-output arcs; chip timing applies
   the grade's scripts as the integration notes state (section 3.3).
-- The ECO stages have no automatic repair: a path or pin under its margin
-  after routing stops the stage, and a new round means new settings in
-  `eco/NAME/edit.tcl`.
+- The kit's extra DRC rules are not run (a design over 10,000 cells).
 
 ## Use
 
@@ -162,23 +132,24 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants; the flow at full size to GDS; equivalence of the routed netlist; scan shift; four-state reset of the RTL and of the routed netlist; early sign-off; floorplan check; slack and route gate; clock and trunk reports; cell breakdown against the release targets; then the same for ECO 1: its bench, coverage and mutants on the patched RTL, the ECO stage, equivalence, scan shift, four-state resets, its cases on the routed netlist, floorplan check, clock and trunk reports and breakdown; then for ECO 2: its stages, equivalence with ECO 1's patched RTL, scan shift, four-state reset of the netlist, ECO 1's cases on its netlist, floorplan check, clock and trunk reports and breakdown |
-| `make synth place cts route final gds` | synthesis, floorplan, scan, grid, placement, clock trees, repair, routing, fill and GDS into `build/baldachin/` |
-| `make clock_report`, `make trunk_report` | insertion and skew at every sink; every trunk segment's layer and width |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; the flow at full size to GDS; equivalence of the routed netlist; scan shift; four-state reset of the RTL and of the routed netlist (control outputs and every clock gate's output); the test-mode FIFO case on the RTL and the routed netlist; early sign-off; floorplan check; slack and route gate; clock and trunk reports; cell breakdown against the release targets; the hand-off LEF against release 1.3's pins |
+| `make synth place cts route final gds` | synthesis, floorplan, scan, grid, placement, clock trees, repair, routing, ECO stage, fill and GDS into `build/baldachin/` |
+| `make final_timing`, `make correlation` | the final database timed on the hand-off parasitics (the 1000 worst setup and hold endpoints, the clock gate enables), and its comparison with sign-off's 100 worst setup and hold endpoints |
+| `make clock_report`, `make trunk_report` | insertion and skew at every sink, gated ones and macro clock pins included; every trunk segment's layer and width |
 | `make breakdown` | instances and cell area of the routed layout by class and by the stage that added them |
-| `make handoff` | the hand-off views of release 1.3 (the ECO 2 layout, the kit's standard-cell Liberty) into `build/eco2/handoff/`: GDS with filler cells, LEF abstract, logical and physical netlists, Liberty and SPEF at the slow, typical and fast corners (SPEF with sign-off's corner capacitance), SDC of each of the four modes at each corner with that corner's derates, and `readback.rpt`, which times the block from the views and compares each mode and corner with sign-off's, failing past 0.010 ns |
+| `make enable_rates` | each clock gate's enable rate and the load rate of the ungated register groups on the testbench's workload |
+| `make handoff`, `make lef_check` | the hand-off views of release 2.0 into `build/baldachin/handoff/` (GDS with filler cells, LEF abstract, logical and physical netlists, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode at each corner) with `readback.rpt`, which compares the views' timing with sign-off's and fails past 0.010 ns; the LEF against release 1.3's pin table |
 | `make picture` | the layout picture above, from the routed DEF |
 | `make bench` | the testbench through sign-off |
-| `make signoff` | the layouts of release 1.1, ECO 1 and ECO 2 if they are missing, then the full sign-off run of each (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the layout if it is missing, then the full sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 The test command is `make ci`. `build/` may be a link to a cache folder.
 `make ci` writes about 6 GB there, and `.ci/run` stops at once with less
-than 10 GB free (`CI_REQUIRED_GB` sets the figure); `make signoff` with
-all three layouts takes about 16 GB.
+than 10 GB free (`CI_REQUIRED_GB` sets the figure).
 
 ## Documents
 
-- `doc/specification.rst`: the block specification, with the floorplan and clocking.
+- `doc/specification.rst`: the block specification, with the floorplan, clocking and clock gating.
 - `doc/interface.rst`: ports, formats, registers and reset behaviour.
 - `doc/design_review.rst`: the review findings and their fixes.
 - `doc/integration.rst`: hand-off views, port budgets, resets and the chip's power feed points.
