@@ -41,4 +41,5 @@ r10   1fccf5b  sign-off      +0.037    0          +0.050    0         0      1.9
 r11   d4636e2  sign-off      +0.028    0          +0.052    0         0      1.902        ECO 2 on the kit's Liberty, release 1.3
 r12   97ec1bb  sign-off      +0.045    0          +0.052    0         0      1.903        SIGNOFF PASS of ECO 2, release 1.3
 r13   841c638  sign-off      -0.119    -12.316    +0.004    0         0      1.826        first gated layout, 109.4 mW
+r14   55800f4  sign-off      -0.119    n/a        n/a       0         0      n/a          release trials of 2.0, open items
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================
