@@ -212,34 +212,102 @@ proc pin_list {patterns} {
     return $names
 }
 
-# Clocks enter the south window on Metal4, either side of its centre.
-set window_centre [expr {($window_x0 + $window_x1) / 2.0}]
-set offset [expr {-$pins(clock_spacing) / 2.0}]
-foreach clock $pins(clocks) {
-    place_pin -pin_name $clock -layer $pins(clock_layer) -location [list [expr {$window_centre + $offset}] 0] \
-        -force_to_die_boundary
-    set offset [expr {$offset + $pins(clock_spacing)}]
+# A drop-in replacement keeps an earlier release's pins: every signal pin
+# is placed from that release's pin table (name, direction, use, layer,
+# rectangle in um, as scripts/lef_compare.py extracts it from the LEF).
+# The supply pins come from the grid stage.
+proc place_pins_from_table {path} {
+    set file [open [file join $::env(FLOW_ROOT) $path]]
+    set placed {}
+    set size_seen 0
+    while {[gets $file line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {[lindex $line 0] eq "MACRO"} {
+            set size_seen 1
+            set table_width  [lindex $line 3]
+            set table_height [lindex $line 5]
+            continue
+        }
+        lassign $line name direction use layer x0 y0 x1 y1
+        if {$use in {POWER GROUND}} {
+            continue
+        }
+        if {[llength $line] != 8} {
+            error "floorplan: unparsed line in $path: $line"
+        }
+        if {[lsearch -exact $placed $name] >= 0} {
+            error "floorplan: pin $name has more than one shape in $path"
+        }
+        if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+            error "floorplan: pin $name of $path is not a port of the netlist"
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        lappend placed $name
+    }
+    close $file
+    if {!$size_seen} {
+        error "floorplan: no MACRO size line in $path"
+    }
+    set die [[ord::get_db_block] getDieArea]
+    set die_width  [to_um [$die dx]]
+    set die_height [to_um [$die dy]]
+    if {abs($die_width - $table_width) > 0.001 || abs($die_height - $table_height) > 0.001} {
+        error [format "floorplan: die %.3f x %.3f um, the pin table's block is %s x %s" \
+                   $die_width $die_height $table_width $table_height]
+    }
+    set missing {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[lsearch -exact $placed $name] < 0} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing] > 0} {
+        error "floorplan: [llength $missing] ports have no place in $path: [lrange $missing 0 9]"
+    }
+    puts "floorplan: [llength $placed] pins placed from $path"
 }
 
-# Front-end pins between the south row and the two-port column, beside
-# the crossing FIFO. Point-stream pins at the middle of the east edge.
-set west_y0 [expr {$row_y(south) + $line_height + $pins(west_margin)}]
-set west_y1 [expr {$column_bottom - $pins(west_margin)}]
-set east_centre [expr {($row_y(south) + $line_height + $row_y(north)) / 2.0}]
-set east_y0 [expr {$east_centre - $pins(east_span) / 2.0}]
-set east_y1 [expr {$east_centre + $pins(east_span) / 2.0}]
-set south_x0 [expr {$window_x0 + $floorplan(pin_clearance)}]
-set south_x1 [expr {$window_x1 - $floorplan(pin_clearance)}]
+if {[info exists pins(positions)]} {
+    place_pins_from_table $pins(positions)
+} else {
+    # Clocks enter the south window on Metal4, either side of its centre.
+    set window_centre [expr {($window_x0 + $window_x1) / 2.0}]
+    set offset [expr {-$pins(clock_spacing) / 2.0}]
+    foreach clock $pins(clocks) {
+        place_pin -pin_name $clock -layer $pins(clock_layer) -location [list [expr {$window_centre + $offset}] 0] \
+            -force_to_die_boundary
+        set offset [expr {$offset + $pins(clock_spacing)}]
+    }
 
-set_io_pin_constraint -pin_names [pin_list $pins(west)]  -region [format "left:%.2f-%.2f"   $west_y0 $west_y1]
-set_io_pin_constraint -pin_names [pin_list $pins(east)]  -region [format "right:%.2f-%.2f"  $east_y0 $east_y1]
-set_io_pin_constraint -pin_names [pin_list $pins(south)] -region [format "bottom:%.2f-%.2f" $south_x0 $south_x1]
+    # Front-end pins between the south row and the two-port column, beside
+    # the crossing FIFO. Point-stream pins at the middle of the east edge.
+    set west_y0 [expr {$row_y(south) + $line_height + $pins(west_margin)}]
+    set west_y1 [expr {$column_bottom - $pins(west_margin)}]
+    set east_centre [expr {($row_y(south) + $line_height + $row_y(north)) / 2.0}]
+    set east_y0 [expr {$east_centre - $pins(east_span) / 2.0}]
+    set east_y1 [expr {$east_centre + $pins(east_span) / 2.0}]
+    set south_x0 [expr {$window_x0 + $floorplan(pin_clearance)}]
+    set south_x1 [expr {$window_x1 - $floorplan(pin_clearance)}]
 
-# Each chain's input and output side by side, in chain order.
-set scan_pairs {}
-for {set chain 0} {$chain < [llength [ports_matching $pins(scan_in)*]]} {incr chain} {
-    lappend scan_pairs "$pins(scan_in)\[$chain\]" "$pins(scan_out)\[$chain\]"
+    set_io_pin_constraint -pin_names [pin_list $pins(west)]  -region [format "left:%.2f-%.2f"   $west_y0 $west_y1]
+    set_io_pin_constraint -pin_names [pin_list $pins(east)]  -region [format "right:%.2f-%.2f"  $east_y0 $east_y1]
+    set_io_pin_constraint -pin_names [pin_list $pins(south)] -region [format "bottom:%.2f-%.2f" $south_x0 $south_x1]
+
+    # Each chain's input and output side by side, in chain order.
+    set scan_pairs {}
+    for {set chain 0} {$chain < [llength [ports_matching $pins(scan_in)*]]} {incr chain} {
+        lappend scan_pairs "$pins(scan_in)\[$chain\]" "$pins(scan_out)\[$chain\]"
+    }
+    set_io_pin_constraint -group -order -pin_names $scan_pairs
+
+    place_pins -hor_layers $pins(hor_layers) -ver_layers $pins(ver_layers)
 }
-set_io_pin_constraint -group -order -pin_names $scan_pairs
-
-place_pins -hor_layers $pins(hor_layers) -ver_layers $pins(ver_layers)

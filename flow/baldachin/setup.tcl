@@ -69,6 +69,10 @@ set floorplan(column_order)      {u_echo_delay_high u_echo_delay_low u_emission_
 # Pins
 # ----------------------------------------------------------------------
 
+# Release 2.0 is a drop-in replacement: its pins are those of release 1.3,
+# from the pin table of that release's LEF. The placement rules below made
+# that table and serve a block without one.
+set pins(positions)              signoff/baldachin_1.3.pins
 set pins(west)                   {fe_valid fe_record*}
 set pins(east)                   {pt_valid pt_data* pt_ready}
 set pins(clocks)                 {clk_core clk_fe}
