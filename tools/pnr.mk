@@ -16,6 +16,7 @@ PNR_SETTINGS = $(PNR_OUT)/settings
 PNR_LIBRARY  = flow/lib/flow.tcl
 PNR_SDC      = $(wildcard constraints/*.sdc constraints/grade/*.tcl)
 PNR_HOOKS    = tools/pnr_hooks.tcl
+PNR_PIN_TABLE = $(shell $(TCLSH) flow/lib/settings.tcl $(PNR_SETUP) pins | sed -n 's/^set pins(positions) //p')
 PNR_CORNER_CAPACITANCE = flow/lib/closing.tcl $(PNR_HOOKS) $(PNR_SETTINGS)/corners.tcl scripts/spef_corner.py
 PNR_ENV      = FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(PNR_BLOCK) FLOW_RESULTS=$(PNR_OUT) FLOW_HOOKS=$(PNR_HOOKS) \
                FLOW_NETLIST=$(PNR_NETLIST) $(if $(PNR_SDC_FILE),FLOW_SDC=$(PNR_SDC_FILE))
@@ -62,7 +63,7 @@ FORCE:
 
 $(PNR_OUT)/1_floorplan.odb: $(PNR_NETLIST) flow/stages/floorplan.tcl flow/$(PNR_BLOCK)/floorplan.tcl \
         $(PNR_LIBRARY) $(PNR_SETTINGS)/flow.tcl $(PNR_SETTINGS)/floorplan.tcl $(PNR_SETTINGS)/pins.tcl \
-        $(PNR_SETTINGS)/scan.tcl
+        $(PNR_SETTINGS)/scan.tcl $(PNR_PIN_TABLE)
 	$(call pnr_stage,floorplan,1_floorplan)
 
 $(PNR_OUT)/2_scan_swap.odb: $(PNR_OUT)/1_floorplan.odb flow/stages/scan_swap.tcl $(PNR_SETTINGS)/scan.tcl
