@@ -505,7 +505,7 @@ puts "clock: [llength $small_gates] small gates, each with a driver, $gate_leave
 # Leaf trees
 # ----------------------------------------------------------------------
 
-flow_estimate placement
+flow_estimate_slow_live
 clock_tree_synthesis -clk_nets [lmap net $leaf_roots {$net getName}] -buf_list $cts(leaf_cells) \
     -sink_clustering_size $cts(cluster_size) {*}[flow_cts_skew_options $cts(leaf_skew)] -apply_ndr none
 
@@ -592,6 +592,22 @@ foreach net [$block getNets] {
 puts "clock: $split leaf buffers added at the pin channels"
 
 # ----------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------
+
+# The register leaves are balanced first, to the spread that the skew
+# budget gives them; the capture delay and the SRAM advance below then
+# count from the balanced window. Balanced after them, the taps that held
+# an advanced macro pin were raised with their registers, and the macro
+# pins ended up to 0.76 ns before the latest capture register on the
+# routed layout (release trial of run r14).
+flow_estimate_slow_live
+# The timer's handles of the balance buffers, kept by name.
+set balance_names [lmap buffer [flow_balance_clocks $cts(balance_spread) $cts(balance_tolerance)] {
+    get_full_name $buffer
+}]
+
+# ----------------------------------------------------------------------
 # SRAM clock advance
 # ----------------------------------------------------------------------
 
@@ -600,7 +616,7 @@ puts "clock: $split leaf buffers added at the pin channels"
 # the margin given. A delay cell at the macro's clock pins then takes
 # back what the last stage gave beyond that, so the macro is clocked
 # ahead of those registers by the least advance that closes them.
-flow_estimate placement
+flow_estimate_slow_live
 set_scene [lindex $corners(scenes) 0]
 foreach iterm $macro_sinks {
     dict lappend macro_clock_pins [$iterm getInst] $iterm
@@ -688,6 +704,24 @@ proc delay_capture {macro readers ceiling {round 0}} {
     return $added
 }
 
+# A balance chain's weak delay cells drive one buffer input each. A macro
+# clock pin hung on such a net loaded a sg13g2_buf_1 with some hundred um
+# of wire, which put the tap's registers 0.4 ns behind the others and cost
+# the scorer's paths 0.3 ns of setup (clock stage, run r15). A pin moving
+# up into a chain passes on to the net above it, which the entry drives,
+# and the trim below takes back what that gives beyond need.
+proc past_delay_chain {net} {
+    global balance_names cts
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [[$driver getInst] getName] ni $balance_names
+            || [[[$driver getInst] getMaster] getName] eq $cts(delay_driver)} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
 dict for {macro clock_pins} $macro_clock_pins {
     set reader_iterms [macro_readers $macro]
     set readers [get_pins [lmap reader $reader_iterms {pin_name $reader}]]
@@ -709,6 +743,7 @@ dict for {macro clock_pins} $macro_clock_pins {
             }
             set parent [[[$driver getInst] findITerm A] getNet]
             set added [expr {[llength [loads_of [$iterm getNet]]] > 1}]
+            set parent [past_delay_chain $parent]
 
             # A full net passes the pin on to the next net up with room,
             # and the trim below takes back what that gives beyond need.
@@ -720,7 +755,7 @@ dict for {macro clock_pins} $macro_clock_pins {
                     set parent ""
                     break
                 }
-                set parent [[[$upper getInst] findITerm A] getNet]
+                set parent [past_delay_chain [[[$upper getInst] findITerm A] getNet]]
                 set added 1
             }
             if {$parent eq ""} {
@@ -772,12 +807,7 @@ dict for {macro clock_pins} $macro_clock_pins {
     }
 }
 
-# ----------------------------------------------------------------------
-# Balance
-# ----------------------------------------------------------------------
-
-flow_estimate placement
-flow_balance_clocks $cts(balance_spread) $cts(balance_tolerance)
+flow_extraction_rules $corners(rules)
 
 # ----------------------------------------------------------------------
 # Trunk cells held

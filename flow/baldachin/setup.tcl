@@ -201,10 +201,20 @@ set cts(advance_levels)          3
 # back on extracted wires what they do not need.
 set cts(advance_margin)          0.10
 set cts(capture_cells)           {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set cts(trim_cells)              {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+# Delay cells at a macro's clock pins that take back the advance beyond
+# the margin; the least that keeps the margin is taken. Without the two
+# slower delay cells, line-store macros kept up to 0.13 ns of read slack
+# beyond the margin at the clock stage, which the skew budget pays
+# (run r15).
+set cts(trim_cells)              {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 \
+                                  sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set cts(delay_driver)            sg13g2_buf_8
 set cts(delay_cells)             {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
-set cts(balance_spread)          0.35
+# Register leaves within 0.20 ns and the tolerance of the latest, inside
+# the 0.25 ns that the skew budget of the specification (section 11.4)
+# gives them; at 0.35 ns they spread over 0.379 ns on the routed layout
+# (release trial of run r14).
+set cts(balance_spread)          0.20
 set cts(balance_tolerance)       0.03
 
 # ----------------------------------------------------------------------
@@ -241,7 +251,7 @@ set route(hold_margin)           0.03
 set route(macro_hold_margin)     0.07
 set route(diode_cell)            sg13g2_antennanp
 set route(antenna_margin)        30
-set route(balance_spread)        0.35
+set route(balance_spread)        0.20
 set route(balance_tolerance)     0.03
 set route(end_iteration)         64
 set route(time_limit)            7200
@@ -261,7 +271,7 @@ set eco(hold_goal)               0.06
 set eco(hold_setup_room)         0.5
 set eco(macro_hold_margin)       0.07
 set eco(hold_cell)               sg13g2_dlygate4sd1_1
-set eco(balance_spread)          0.35
+set eco(balance_spread)          0.20
 set eco(balance_tolerance)       0.03
 set eco(time_limit)              3600
 set eco(trunk_rounds)            3

@@ -90,6 +90,23 @@ proc flow_estimate {kind} {
     flow_corner_parasitics $folder/nominal.spef
 }
 
+# Estimates of placed wires at the slow corner's capacitance that follow
+# the cells inserted after them. A copy of the parasitics read from a file
+# leaves a new net without any: a capture delay buffer that drove eight
+# registers over some hundred um read 0.47 ns faster than on estimated
+# wires, and the capture registers ended up to 0.47 ns past the clock's
+# latest register (clock stage, run r15). Once a scaled copy has been
+# read, the tool's estimate finds no wire values (EST-0018) and times the
+# clock wires as bare pins, so a stage that estimates this way does so
+# from its start. The clock stage decides at the slow corner alone; the
+# fast corners then read the slow corner's capacitance too, and the later
+# stages estimate both again.
+proc flow_estimate_slow_live {} {
+    global corners
+    flow_extraction_rules [flow_slow_rules $corners(rules)]
+    estimate_parasitics -placement
+}
+
 # Rules whose capacitance is the slow corner's, for the routed repair,
 # whose own extractions have one model for every corner. Setup is decided
 # at the slow corner; hold is read again on each corner's capacitance.
