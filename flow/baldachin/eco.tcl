@@ -225,6 +225,134 @@ for {set round 1} {$round <= $eco(scaled_rounds)} {incr round} {
     detailed_route {*}$route_args
     flow_extract_corners $corners(rules)
 }
+
+# ----------------------------------------------------------------------
+# Launch advance
+# ----------------------------------------------------------------------
+
+# The setup rounds stop short on a few launching registers: the scorer's
+# channel selects drive some hundred trellis registers through the
+# add-compare-select logic, and the rounds left them 0.05 to 0.08 ns
+# short while the paths into those registers had over 3 ns to spare
+# (run r15). Such a register is clocked one stage earlier: its clock pin
+# moves from its leaf net to the net above, where that net has room and
+# no clock gate or trunk cell is passed. A move is kept if the register's
+# own paths gain, the paths into it keep the room given and its hold
+# paths keep the hold goal; the moved pins are routed and extracted anew.
+# Later rounds take the launching registers that the rounds before left
+# short, those moved once included. Only a strong leaf or tree buffer's
+# net takes a moved pin: hung on a delay cell of a balance chain, a
+# register launched 0.2 ns later instead (trial, run r15).
+proc launch_clock_parent {inst} {
+    global cts eco
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        return ""
+    }
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {$master ni $eco(launch_drivers) || [$driver isDoNotTouch]} {
+                return ""
+            }
+            set parent [[$driver findITerm A] getNet]
+            set loads 0
+            foreach load [$parent getITerms] {
+                if {[$load isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads + 1 > $cts(max_fanout)} {
+                return ""
+            }
+            return $parent
+        }
+    }
+    return ""
+}
+
+proc worst_path_slack {kind scene args} {
+    set paths [find_timing_paths -path_delay $kind -scene $scene {*}$args]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+set first_scene [lindex $corners(scenes) 0]
+set hold_scenes {}
+foreach {scene mode role kit_corner} $corners(scenes) {
+    if {$role eq "fast"} {
+        lappend hold_scenes $scene
+    }
+}
+set advanced {}
+set launch_rounds_made 0
+for {set round 1} {$round <= $eco(launch_rounds)
+                   && [worst_slack -max -scene $first_scene] < $eco(scaled_setup_margin)} {incr round} {
+    set moves {}
+    flow_extract [flow_slow_rules $corners(rules)]
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -slack_max $eco(scaled_setup_margin) -group_path_count 5000 \
+                      -endpoint_path_count 1 -scene $first_scene] {
+        set start [get_full_name [get_property $path startpoint]]
+        set name [string range $start 0 [expr {[string last / $start] - 1}]]
+        if {$name ne "" && $name ni $starts} {
+            lappend starts $name
+        }
+    }
+    foreach name $starts {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![is_register $inst]} {
+            continue
+        }
+        set parent [launch_clock_parent $inst]
+        if {$parent eq ""} {
+            puts "eco: launch advance of $name: no net above its leaf with room"
+            continue
+        }
+        set cell [get_cells $name]
+        set outputs [get_pins -of_objects $cell -filter {direction == output}]
+        set inputs [get_pins -of_objects $cell -filter {direction == input}]
+        set launch [worst_path_slack max $first_scene -from $outputs]
+        flow_trial_begin
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $parent
+        set trial_launch [worst_path_slack max $first_scene -from $outputs]
+        set trial_input [worst_path_slack max $first_scene -to $inputs]
+        set trial_hold 1e9
+        foreach scene $hold_scenes {
+            set trial_hold [expr {min($trial_hold, [worst_path_slack min $scene -from $outputs])}]
+        }
+        flow_trial_undo
+        if {$trial_launch > $launch && $trial_input >= $eco(launch_input_room) && $trial_hold >= $eco(hold_goal)} {
+            lappend moves [list $name $parent]
+            lappend advanced $name
+            puts [format "eco: launch advance of %s, its paths %.3f to %.3f ns, inputs %.3f ns, hold %.3f ns" \
+                      $name $launch $trial_launch $trial_input $trial_hold]
+        } else {
+            puts [format "eco: launch advance of %s left: its paths %.3f to %.3f ns, inputs %.3f ns, hold %.3f ns" \
+                      $name $launch $trial_launch $trial_input $trial_hold]
+        }
+    }
+    if {[llength $moves] == 0} {
+        break
+    }
+    incr launch_rounds_made
+    if {[llength $moves] > 0} {
+        global_route -start_incremental
+        foreach move $moves {
+            lassign $move name parent
+            set clock_pin [[$block findInst $name] findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $parent
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
+    flow_extract_corners $corners(rules)
+}
+puts "eco: [llength $advanced] launch advances in $launch_rounds_made rounds"
+
 flow_report_scenes $report "Slack after setup repair on the corners' capacitance"
 
 foreach {scene mode role kit_corner} $corners(scenes) {

@@ -281,6 +281,12 @@ set eco(capture_clock)           clk_core
 # of +0.037 ns and some of the 0.010 ns that the flow's timer may differ
 set eco(scaled_rounds)           3
 set eco(scaled_setup_margin)     0.045
+# Setup slack that the paths into a register must keep when it is clocked
+# one stage earlier for the paths that it launches
+set eco(launch_input_room)       0.3
+set eco(launch_rounds)           3
+# Drivers of the nets that may take a launching register's clock pin
+set eco(launch_drivers)          {sg13g2_buf_8 sg13g2_buf_16}
 
 # ----------------------------------------------------------------------
 # Final database
