@@ -237,12 +237,18 @@ for {set round 1} {$round <= $eco(scaled_rounds)} {incr round} {
 # (run r15). Such a register is clocked one stage earlier: its clock pin
 # moves from its leaf net to the net above, where that net has room and
 # no clock gate or trunk cell is passed. A move is kept if the register's
-# own paths gain, the paths into it keep the room given and its hold
-# paths keep the hold goal; the moved pins are routed and extracted anew.
+# own paths gain, the paths into it keep the room given, and each of its
+# hold paths keeps the hold goal or ends where the setup slack leaves
+# room for the delay cell that the hold step below gives it; the moved
+# pins are routed and extracted anew.
 # Later rounds take the launching registers that the rounds before left
 # short, those moved once included. Only a strong leaf or tree buffer's
 # net takes a moved pin: hung on a delay cell of a balance chain, a
-# register launched 0.2 ns later instead (trial, run r15).
+# register launched 0.2 ns later instead (trial, run r15). A register at
+# the foot of a balance chain moves past the chain's weak delay cells to
+# the net of the strong buffer above them. Every failing path of an
+# endpoint names its launching register, not only the worst: the ACS's
+# depth selects fail one bit after another into one endpoint.
 proc launch_clock_parent {inst} {
     global cts eco
     set clock_pin [$inst findITerm CLK]
@@ -257,6 +263,30 @@ proc launch_clock_parent {inst} {
                 return ""
             }
             set parent [[$driver findITerm A] getNet]
+            # Past the weak delay cells of a balance chain, to the net of
+            # the next strong buffer up
+            while {1} {
+                set upper ""
+                foreach up [$parent getITerms] {
+                    if {[$up isOutputSignal]} {
+                        set upper [$up getInst]
+                    }
+                }
+                if {$upper eq "" || [[$upper getMaster] getName] ni $cts(delay_cells)
+                    || ![string match *_delay_* [$upper getName]]} {
+                    break
+                }
+                set parent [[$upper findITerm A] getNet]
+            }
+            set driver ""
+            foreach up [$parent getITerms] {
+                if {[$up isOutputSignal]} {
+                    set driver [$up getInst]
+                }
+            }
+            if {$driver eq "" || [[$driver getMaster] getName] ni $eco(launch_drivers) || [$driver isDoNotTouch]} {
+                return ""
+            }
             set loads 0
             foreach load [$parent getITerms] {
                 if {[$load isInputSignal]} {
@@ -292,7 +322,7 @@ for {set round 1} {$round <= $eco(launch_rounds)
     flow_extract [flow_slow_rules $corners(rules)]
     set starts {}
     foreach path [find_timing_paths -path_delay max -slack_max $eco(scaled_setup_margin) -group_path_count 5000 \
-                      -endpoint_path_count 1 -scene $first_scene] {
+                      -endpoint_path_count $eco(launch_paths_per_end) -unique_paths_to_endpoint -scene $first_scene] {
         set start [get_full_name [get_property $path startpoint]]
         set name [string range $start 0 [expr {[string last / $start] - 1}]]
         if {$name ne "" && $name ni $starts} {
@@ -320,11 +350,18 @@ for {set round 1} {$round <= $eco(launch_rounds)
         set trial_launch [worst_path_slack max $first_scene -from $outputs]
         set trial_input [worst_path_slack max $first_scene -to $inputs]
         set trial_hold 1e9
+        set hold_mended 1
         foreach scene $hold_scenes {
             set trial_hold [expr {min($trial_hold, [worst_path_slack min $scene -from $outputs])}]
+            foreach path [find_timing_paths -path_delay min -from $outputs -slack_max $eco(hold_goal) \
+                              -group_path_count 200 -endpoint_path_count 1 -scene $scene] {
+                if {[worst_path_slack max $first_scene -to [get_property $path endpoint]] < $eco(hold_setup_room)} {
+                    set hold_mended 0
+                }
+            }
         }
         flow_trial_undo
-        if {$trial_launch > $launch && $trial_input >= $eco(launch_input_room) && $trial_hold >= $eco(hold_goal)} {
+        if {$trial_launch > $launch && $trial_input >= $eco(launch_input_room) && $hold_mended} {
             lappend moves [list $name $parent]
             lappend advanced $name
             puts [format "eco: launch advance of %s, its paths %.3f to %.3f ns, inputs %.3f ns, hold %.3f ns" \

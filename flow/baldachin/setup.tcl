@@ -287,6 +287,7 @@ set eco(launch_input_room)       0.3
 set eco(launch_rounds)           3
 # Drivers of the nets that may take a launching register's clock pin
 set eco(launch_drivers)          {sg13g2_buf_8 sg13g2_buf_16}
+set eco(launch_paths_per_end)    32
 
 # ----------------------------------------------------------------------
 # Final database
