@@ -208,23 +208,27 @@ flow_extract_corners $corners(rules)
 # that they change; on parasitics read from a file, a changed net kept
 # its old values, and a repair left a 1.56 ns slew on a long net of the
 # output stage unbuffered (release trial of run r14).
-for {set round 1} {$round <= $eco(scaled_rounds)} {incr round} {
-    set worst [worst_slack -max -scene [lindex $corners(scenes) 0]]
-    puts [format "eco: scaled round %d, worst setup %.3f ns" $round $worst]
-    if {$worst >= $eco(scaled_setup_margin)} {
-        break
+proc scaled_setup_rounds {label} {
+    global eco corners route_args
+    for {set round 1} {$round <= $eco(scaled_rounds)} {incr round} {
+        set worst [worst_slack -max -scene [lindex $corners(scenes) 0]]
+        puts [format "eco: %s round %d, worst setup %.3f ns" $label $round $worst]
+        if {$worst >= $eco(scaled_setup_margin)} {
+            break
+        }
+        flow_extract [flow_slow_rules $corners(rules)]
+        global_route -start_incremental
+        flow_repair_design
+        repair_timing -setup -setup_margin $eco(scaled_setup_margin)
+        flow_clear_regions
+        flow_keep_channel_drivers
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$route_args
+        flow_extract_corners $corners(rules)
     }
-    flow_extract [flow_slow_rules $corners(rules)]
-    global_route -start_incremental
-    flow_repair_design
-    repair_timing -setup -setup_margin $eco(scaled_setup_margin)
-    flow_clear_regions
-    flow_keep_channel_drivers
-    detailed_placement
-    global_route -end_incremental
-    detailed_route {*}$route_args
-    flow_extract_corners $corners(rules)
 }
+scaled_setup_rounds scaled
 
 # ----------------------------------------------------------------------
 # Launch advance
@@ -246,57 +250,81 @@ for {set round 1} {$round <= $eco(scaled_rounds)} {incr round} {
 # net takes a moved pin: hung on a delay cell of a balance chain, a
 # register launched 0.2 ns later instead (trial, run r15). A register at
 # the foot of a balance chain moves past the chain's weak delay cells to
-# the net of the strong buffer above them. Every failing path of an
+# the net of the strong buffer above them. A full net passes the pin on
+# to the next one up with room (a scorer bus range register found none
+# one level up, trial of run r15). Every failing path of an
 # endpoint names its launching register, not only the worst: the ACS's
 # depth selects fail one bit after another into one endpoint.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# The net above the one that a strong buffer drives: past the weak delay
+# cells of a balance chain, to the net of the next strong buffer up, or
+# "" where a clock gate, a trunk cell or the clock port comes first.
+proc strong_net_above {net} {
+    global cts eco
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] getName] ni $eco(launch_drivers) || [$driver isDoNotTouch]} {
+        return ""
+    }
+    set parent [[$driver findITerm A] getNet]
+    while {1} {
+        set upper [net_driver $parent]
+        if {$upper eq "" || [[$upper getMaster] getName] ni $cts(delay_cells)
+            || ![string match *_delay_* [$upper getName]]} {
+            break
+        }
+        set parent [[$upper findITerm A] getNet]
+    }
+    set driver [net_driver $parent]
+    if {$driver eq "" || [[$driver getMaster] getName] ni $eco(launch_drivers) || [$driver isDoNotTouch]} {
+        return ""
+    }
+    return $parent
+}
+
+# Pins that the round's kept moves will add to a net. Each trial sees the
+# net as it stands, so two moves onto one net each saw room for one pin:
+# four leaf-tree buffers drove ten pins (sign-off's fanout check, run r15).
+set launch_moves_to {}
+proc launch_pending {net} {
+    global launch_moves_to
+    set name [$net getName]
+    return [expr {[dict exists $launch_moves_to $name] ? [dict get $launch_moves_to $name] : 0}]
+}
+
+# The first net above a register's clock net that has room for its pin,
+# the moves kept before it included, at most the levels given up.
 proc launch_clock_parent {inst} {
     global cts eco
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
         return ""
     }
-    foreach iterm [[$clock_pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            set master [[$driver getMaster] getName]
-            if {$master ni $eco(launch_drivers) || [$driver isDoNotTouch]} {
-                return ""
-            }
-            set parent [[$driver findITerm A] getNet]
-            # Past the weak delay cells of a balance chain, to the net of
-            # the next strong buffer up
-            while {1} {
-                set upper ""
-                foreach up [$parent getITerms] {
-                    if {[$up isOutputSignal]} {
-                        set upper [$up getInst]
-                    }
-                }
-                if {$upper eq "" || [[$upper getMaster] getName] ni $cts(delay_cells)
-                    || ![string match *_delay_* [$upper getName]]} {
-                    break
-                }
-                set parent [[$upper findITerm A] getNet]
-            }
-            set driver ""
-            foreach up [$parent getITerms] {
-                if {[$up isOutputSignal]} {
-                    set driver [$up getInst]
-                }
-            }
-            if {$driver eq "" || [[$driver getMaster] getName] ni $eco(launch_drivers) || [$driver isDoNotTouch]} {
-                return ""
-            }
-            set loads 0
-            foreach load [$parent getITerms] {
-                if {[$load isInputSignal]} {
-                    incr loads
-                }
-            }
-            if {$loads + 1 > $cts(max_fanout)} {
-                return ""
-            }
-            return $parent
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < $eco(launch_levels)} {incr level} {
+        set net [strong_net_above $net]
+        if {$net eq ""} {
+            return ""
+        }
+        if {[net_loads $net] + [launch_pending $net] + 1 <= $cts(max_fanout)} {
+            return $net
         }
     }
     return ""
@@ -364,6 +392,7 @@ for {set round 1} {$round <= $eco(launch_rounds)
         if {$trial_launch > $launch && $trial_input >= $eco(launch_input_room) && $hold_mended} {
             lappend moves [list $name $parent]
             lappend advanced $name
+            dict incr launch_moves_to [$parent getName]
             puts [format "eco: launch advance of %s, its paths %.3f to %.3f ns, inputs %.3f ns, hold %.3f ns" \
                       $name $launch $trial_launch $trial_input $trial_hold]
         } else {
@@ -371,6 +400,7 @@ for {set round 1} {$round <= $eco(launch_rounds)
                       $name $launch $trial_launch $trial_input $trial_hold]
         }
     }
+    set launch_moves_to {}
     if {[llength $moves] == 0} {
         break
     }
@@ -390,6 +420,12 @@ for {set round 1} {$round <= $eco(launch_rounds)
 }
 puts "eco: [llength $advanced] launch advances in $launch_rounds_made rounds"
 
+# The setup rounds once more where the launch advance left a few paths
+# short (-0.011 ns on the scorer's bus ranges in a trial of run r15).
+if {[llength $advanced] > 0} {
+    scaled_setup_rounds "after launch advance"
+}
+
 flow_report_scenes $report "Slack after setup repair on the corners' capacitance"
 
 foreach {scene mode role kit_corner} $corners(scenes) {
@@ -408,36 +444,54 @@ set_scene [lindex $corners(scenes) 0]
 # corners' capacitance gets a delay cell of its own at the load pin,
 # where its setup slack has room for the cell, and the touched nets are
 # routed anew.
-set left {}
-foreach {scene mode role kit_corner} $corners(scenes) {
-    foreach path [find_timing_paths -path_delay min -slack_max $eco(hold_goal) -group_path_count 1000 \
-                      -endpoint_path_count 1 -scene $scene] {
-        set pin [get_property $path endpoint]
-        if {[get_full_name $pin] in [lmap entry $left {get_full_name $entry}]} {
-            continue
-        }
-        set setup [lindex [find_timing_paths -path_delay max -to $pin] 0]
-        if {$setup ne "" && [get_property $setup slack] < $eco(hold_setup_room)} {
-            puts "eco: hold end [get_full_name $pin] left, setup slack [get_property $setup slack] ns"
-            continue
-        }
-        lappend left $pin
-    }
-}
+# A launch advance can leave a scan shift path short by more than one
+# delay cell gives (-0.267 ns at the slow corner, trial of run r15), so
+# the ends get cells round by round until none is left under the aim.
 set index 0
-if {[llength $left] > 0} {
-    global_route -start_incremental
-    foreach pin $left {
-        insert_buffer -buffer_cell $eco(hold_cell) -load_pins $pin \
-            -buffer_name eco_hold_$index -net_name eco_hold_$index
-        incr index
+for {set hold_round 1} {$hold_round <= $eco(hold_rounds)} {incr hold_round} {
+    set left {}
+    foreach {scene mode role kit_corner} $corners(scenes) {
+        foreach path [find_timing_paths -path_delay min -slack_max [expr {$eco(hold_goal) + $eco(port_hold_guard)}] \
+                          -group_path_count 1000 -endpoint_path_count 1 -scene $scene] {
+            set pin [get_property $path endpoint]
+            set start [get_full_name [get_property $path startpoint]]
+            set goal $eco(hold_goal)
+            if {[llength [get_ports -quiet $start]] > 0} {
+                set goal [expr {$goal + $eco(port_hold_guard)}]
+            }
+            if {[get_property $path slack] >= $goal} {
+                continue
+            }
+            if {[get_full_name $pin] in [lmap entry $left {get_full_name $entry}]} {
+                continue
+            }
+            set setup [lindex [find_timing_paths -path_delay max -to $pin] 0]
+            if {$setup ne "" && [get_property $setup slack] < $eco(hold_setup_room)} {
+                puts "eco: hold end [get_full_name $pin] left, setup slack [get_property $setup slack] ns"
+                continue
+            }
+            lappend left $pin
+        }
     }
-    detailed_placement
-    global_route -end_incremental
-    detailed_route {*}$route_args
-    flow_extract_corners $corners(rules)
+    set added 0
+    if {[llength $left] > 0} {
+        global_route -start_incremental
+        foreach pin $left {
+            insert_buffer -buffer_cell $eco(hold_cell) -load_pins $pin \
+                -buffer_name eco_hold_$index -net_name eco_hold_$index
+            incr index
+            incr added
+        }
+        detailed_placement
+        global_route -end_incremental
+        detailed_route {*}$route_args
+        flow_extract_corners $corners(rules)
+    }
+    puts "eco: hold round $hold_round, $added hold ends given a delay cell of their own"
+    if {$added == 0} {
+        break
+    }
 }
-puts "eco: $index hold ends given a delay cell of their own"
 
 # ----------------------------------------------------------------------
 # Trunk width

@@ -269,6 +269,13 @@ set eco(hold_margin)             0.06
 # a cell (twice its slow delay)
 set eco(hold_goal)               0.06
 set eco(hold_setup_room)         0.5
+# Hold aim added for paths from input ports, which the flow's timer reads
+# 0.013 to 0.027 ns better than sign-off (review rows P29 and G4): a scan
+# input's hold path read +0.048 ns at sign-off against the 0.06 ns aim
+# on the flow's timing (run r15)
+set eco(port_hold_guard)         0.03
+# Rounds of delay cells at the hold ends under the aim
+set eco(hold_rounds)             3
 set eco(macro_hold_margin)       0.07
 set eco(hold_cell)               sg13g2_dlygate4sd1_1
 set eco(balance_spread)          0.20
@@ -284,10 +291,12 @@ set eco(scaled_setup_margin)     0.045
 # Setup slack that the paths into a register must keep when it is clocked
 # one stage earlier for the paths that it launches
 set eco(launch_input_room)       0.3
-set eco(launch_rounds)           3
+set eco(launch_rounds)           4
 # Drivers of the nets that may take a launching register's clock pin
 set eco(launch_drivers)          {sg13g2_buf_8 sg13g2_buf_16}
 set eco(launch_paths_per_end)    32
+# Levels that a pin may climb past full nets
+set eco(launch_levels)           3
 
 # ----------------------------------------------------------------------
 # Final database
