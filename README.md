@@ -16,14 +16,17 @@ the routed DEF of the ECO 2 layout of run r12 (release 1.3); no layout of
 release 2.0 has signed off yet.
 
 **Status: release 1.3 (commit 75e3577) is the signed-off release. Release
-2.0 is implemented and laid out at HEAD but not signed off:** its setup
-misses by 0.119 ns at sign-off, its clk_core skew over every sink is
-0.762 ns against 0.6 ns, and its pins do not yet sit where release 1.3's
-do. The open items stand in `signoff/pending` with their figures.
+2.0 is implemented and laid out at HEAD but not signed off:** its last
+release attempt (run r15, commit 09d641a) passed sign-off's slack check
+and missed the setup goal (+0.0335 ns against +0.037 ns), the hold goal
+(+0.048 ns against +0.050 ns) and the clock-tree fanout limit; the ECO
+stage at HEAD mends these in a trial, not yet from a clean checkout. Its
+clk_core skew over every sink is 0.80 ns against 0.6 ns. The pins sit
+where release 1.3's do. The open items stand in `signoff/pending`.
 
 Release 2.0 is a new implementation of the block, meant as a drop-in
 replacement for release 1.3 with the same outline, pins, macro placement
-and clock structure (the pins are still open). Its RTL is release 1.1's with the crossing FIFO's reset
+and clock structure. Its RTL is release 1.1's with the crossing FIFO's reset
 handshake of release 1.2 folded in, and clock gates on the 64 crossing
 FIFO entries, the 15 output FIFO entries, the drop count and the four
 scrub queues (specification, section 11.4). The flow, synthesis and
