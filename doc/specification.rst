@@ -720,7 +720,20 @@ room left                           0.05 ns     estimate against routed arrivals
 
 The line-store read paths close first by clocking their capture registers
 later, never past the latest register leaf of the clock, and only then by
-a further SRAM advance, the least that closes them. The capture registers
+a further SRAM advance, the least that closes them.
+
+On the routed database the flow holds every clock pin of a clock inside a
+window below its latest register: the skew limit less the 0.05 ns of room
+(0.55 ns). A line-store macro clocked before the window gets its capture
+registers clocked later by what its trim to the window costs in read
+slack, and then the trim; the read paths keep their setup margin first,
+and a macro that cannot reach the window with it stays where the margin
+leaves it. A launching register that is clocked one stage earlier for the
+paths that it launches (useful skew for setup) stays inside the same
+window, behind a delay cell beside it where the stage above would clock
+it before the window, and the stage above must not move the latest
+register under it past the clock's latest by more than the balance
+tolerance. The capture registers
 are the supported scan cells with reset (``sg13g2_sdfrbpq_1`` and
 ``_2``). ``sg13g2_sdfbbp_1``, which release 1.3 used for 56 of them, is not
 used, because the kit's standard-cell release notes declare it obsolete

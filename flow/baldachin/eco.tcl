@@ -11,17 +11,41 @@ flow_extract_corners $corners(rules)
 flow_report_scenes $report "Slack on the routed database"
 
 # ----------------------------------------------------------------------
-# SRAM advance on extracted wires
+# Skew floor
 # ----------------------------------------------------------------------
 
-# The clock stage sets each line-store macro's advance on placement
-# estimates, which read the read paths about 0.1 ns worse than the routed
-# wires do, so the macros ran up to 0.48 ns ahead where their read paths
-# had 0.14 ns to spare. A delay cell at the macro's clock pin takes back
-# what the read paths do not need, keeping the margin given; the cell is
-# routed with the balance buffers below.
+# The spread of clk_core counts every sink, the line-store macros' clock
+# pins included, which the clock stage advances on placement estimates.
+# On the routed layout of a release attempt they ran up to 0.80 ns ahead
+# of the latest register (limit 0.6 ns), while their capture registers
+# sat up to 0.3 ns before that register (run r15). No clock pin is to
+# arrive before the floor: the clock's latest register less the window
+# that the skew budget gives (the limit less the room for the estimate).
+# The changes below are timed on the tool's own extraction at the slow
+# corner's capacitance, which follows the nets that they add; parasitics
+# read from a file leave a new net without any.
 set_scene [lindex $corners(scenes) 0]
-set trims {}
+flow_extract [flow_slow_rules $corners(rules)]
+
+proc clock_latest_register {clock} {
+    set block [ord::get_db_block]
+    set pins [flow_clock_pins_below [[$block findBTerm $clock] getNet]]
+    return [lindex [flow_arrival_range $pins] 1]
+}
+
+proc pin_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+foreach clock $cts(clocks) {
+    set latest($clock) [clock_latest_register $clock]
+    set floor($clock) [expr {$latest($clock) - $eco(skew_window)}]
+    puts [format "eco: %s latest register %.3f ns, no clock pin before %.3f ns" $clock $latest($clock) $floor($clock)]
+}
+
+# The line-store macros, each with its clock pin, the pins of its read
+# data and its read slack.
+set line_stores {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $floorplan(line_store)} {
         continue
@@ -44,62 +68,68 @@ foreach inst [$block getInsts] {
     if {$clock_pin eq "" || [llength $outputs] == 0} {
         continue
     }
-    set outputs [get_pins $outputs]
-    set slack [get_property [lindex [find_timing_paths -path_delay max -through $outputs] 0] slack]
-    set name "[regsub -all {[^A-Za-z0-9_]+} [plain_name [$inst getName]] _]_trim"
     set location [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-    set best ""
-    set best_slack $slack
-    foreach cell $cts(trim_cells) {
-        flow_trial_begin
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name $name \
-            -net_name ${name}_net -location $location
-        set trial [get_property [lindex [find_timing_paths -path_delay max -through $outputs] 0] slack]
-        flow_trial_undo
-        if {$trial >= $eco(advance_margin) && $trial < $best_slack} {
-            set best $cell
-            set best_slack $trial
-        }
-    }
-    if {$best ne ""} {
-        lappend trims [list $best $clock_pin $name $location]
-    }
-    puts [format "eco: %-48s read slack %.3f ns%s" [plain_name [$inst getName]] $slack \
-              [expr {$best eq "" ? "" : [format ", %.3f ns behind %s" $best_slack $best]}]]
+    lappend line_stores [list $inst $clock_pin $outputs $location]
 }
-puts "eco: [llength $trims] macro clock pins trimmed"
+
+proc read_slack {outputs} {
+    return [get_property [lindex [find_timing_paths -path_delay max -through [get_pins $outputs]] 0] slack]
+}
+
+global_route -start_incremental
 
 # ----------------------------------------------------------------------
 # Capture registers on extracted wires
 # ----------------------------------------------------------------------
 
-# A read path still under the margin gets its capture registers clocked
-# later, one delay stage for the registers of each leaf net, bounded by
-# the clock's latest register and the margin of the paths that they
-# launch, as at the clock stage.
-set captures {}
-foreach clock $cts(clocks) {
-    set register_pins [flow_clock_pins_below [[$block findBTerm $clock] getNet]]
-    set latest($clock) [lindex [flow_arrival_range $register_pins] 1]
-}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $floorplan(line_store)} {
-        continue
-    }
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+# A read path under its aim gets its capture registers clocked later, one
+# delay stage for the registers of each leaf net, bounded by the clock's
+# latest register and the margin of the paths that they launch, as at the
+# clock stage. The aim is the margin, and for a macro clocked before the
+# floor the margin and the read slack that its trim to the floor costs,
+# so that the macro can then be clocked that much later. Aimed at the
+# margin and the distance to the floor, two macros kept 0.16 ns of read
+# slack and no trim, since the least delay cell lifted them further
+# (trial of run r16).
+# The read slack that a macro's trim to the floor costs: of the delay
+# cells that lift its clock pin to the floor, the one that lifts it
+# least, timed by trial.
+proc trim_cost {clock_pin outputs location name target} {
+    global cts
+    set slack [read_slack $outputs]
+    set cost ""
+    foreach cell $cts(trim_cells) {
+        flow_trial_begin
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name $name \
+            -net_name ${name}_net -location $location
+        set trial [read_slack $outputs]
+        set trial_arrival [pin_arrival $clock_pin]
+        flow_trial_undo
+        if {$trial_arrival >= $target && ($cost eq "" || $trial_arrival < $least)} {
+            set cost [expr {$slack - $trial}]
+            set least $trial_arrival
         }
     }
+    return [expr {$cost eq "" ? 0.0 : $cost}]
+}
+
+set captures 0
+foreach line_store $line_stores {
+    lassign $line_store inst clock_pin outputs location
+    set aim $eco(advance_margin)
+    if {[pin_arrival $clock_pin] < $floor($eco(capture_clock))} {
+        set aim [expr {$aim + [trim_cost $clock_pin $outputs $location \
+                                   "[regsub -all {[^A-Za-z0-9_]+} [plain_name [$inst getName]] _]_trim" \
+                                   $floor($eco(capture_clock))]}]
+    }
     set groups {}
-    foreach path [find_timing_paths -path_delay max -through [get_pins $outputs] -slack_max $eco(advance_margin) \
+    foreach path [find_timing_paths -path_delay max -through [get_pins $outputs] -slack_max $aim \
                       -group_path_count 64 -endpoint_path_count 1] {
         set end [get_full_name [get_property $path endpoint]]
-        set clock_pin [string range $end 0 [string last / $end]]CLK
-        set net [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]
-        if {$clock_pin ni [dict get [dict merge [dict create $net {}] $groups] $net]} {
-            dict lappend groups $net $clock_pin
+        set capture_pin [string range $end 0 [string last / $end]]CLK
+        set net [get_full_name [get_nets -of_objects [get_pins $capture_pin]]]
+        if {$capture_pin ni [dict get [dict merge [dict create $net {}] $groups] $net]} {
+            dict lappend groups $net $capture_pin
         }
     }
     set index 0
@@ -109,13 +139,13 @@ foreach inst [$block getInsts] {
         set start [get_property [lindex [find_timing_paths -path_delay max -to $data_pins] 0] slack]
         set first [lindex $capture_pins 0]
         lassign [pin_xy [[$block findInst [string range $first 0 [string last / $first]-1]] findITerm CLK]] x y
-        set location [list [to_um $x] [to_um $y]]
+        set capture_location [list [to_um $x] [to_um $y]]
         set name "[regsub -all {[^A-Za-z0-9_]+} [plain_name [$inst getName]] _]_capture_eco_$index"
         set best ""
         foreach cell $cts(capture_cells) {
             flow_trial_begin
             insert_buffer -buffer_cell $cell -load_pins $clock_pins -buffer_name $name -net_name ${name}_net \
-                -location $location
+                -location $capture_location
             set read [get_property [lindex [find_timing_paths -path_delay max -to $data_pins] 0] slack]
             set launched [find_timing_paths -path_delay max -from $clock_pins]
             set launch [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e9}]
@@ -124,7 +154,7 @@ foreach inst [$block getInsts] {
             if {$late > $latest($eco(capture_clock)) || $launch < $eco(advance_margin) || $read <= $start} {
                 continue
             }
-            set closes [expr {$read >= $eco(advance_margin)}]
+            set closes [expr {$read >= $aim}]
             if {$best eq "" || ($closes && (!$best_closes || $read < $best_read))
                 || (!$closes && !$best_closes && $read > $best_read)} {
                 set best $cell
@@ -133,14 +163,72 @@ foreach inst [$block getInsts] {
             }
         }
         if {$best ne ""} {
-            lappend captures [list $best $capture_pins $name $location]
-            puts [format "eco: %-48s %d capture registers behind %s, read slack %.3f to %.3f ns" \
-                      [plain_name [$inst getName]] [llength $capture_pins] $best $start $best_read]
+            insert_buffer -buffer_cell $best -load_pins $clock_pins -buffer_name $name -net_name ${name}_net \
+                -location $capture_location
+            incr captures
+            puts [format "eco: %-48s %d capture registers behind %s, read slack %.3f to %.3f ns (aim %.3f)" \
+                      [plain_name [$inst getName]] [llength $capture_pins] $best $start $best_read $aim]
         }
         incr index
     }
 }
-puts "eco: [llength $captures] capture delay stages"
+puts "eco: $captures capture delay stages"
+
+# ----------------------------------------------------------------------
+# SRAM advance on extracted wires
+# ----------------------------------------------------------------------
+
+# The clock stage sets each line-store macro's advance on placement
+# estimates, which read the read paths about 0.1 ns worse than the routed
+# wires do, so the macros ran up to 0.48 ns ahead where their read paths
+# had 0.14 ns to spare. A delay cell at the macro's clock pin takes back
+# what the read paths do not need, keeping the margin given: of the cells
+# that keep it, the least that lifts the pin to the floor, else the one
+# that lifts it most, else, for a macro at or after the floor, the one
+# that leaves the least slack beyond the margin. The read paths' setup
+# comes before the spread.
+set trims 0
+foreach line_store $line_stores {
+    lassign $line_store inst clock_pin outputs location
+    set slack [read_slack $outputs]
+    set arrival [pin_arrival $clock_pin]
+    set target $floor($eco(capture_clock))
+    set name "[regsub -all {[^A-Za-z0-9_]+} [plain_name [$inst getName]] _]_trim"
+    set best ""
+    foreach cell $cts(trim_cells) {
+        flow_trial_begin
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name $name \
+            -net_name ${name}_net -location $location
+        set trial [read_slack $outputs]
+        set trial_arrival [pin_arrival $clock_pin]
+        flow_trial_undo
+        if {$trial < $eco(advance_margin) || $trial >= $slack} {
+            continue
+        }
+        if {$arrival < $target} {
+            set reaches [expr {$trial_arrival >= $target}]
+            if {$best eq "" || ($reaches && (!$best_reaches || $trial_arrival < $best_arrival))
+                || (!$reaches && !$best_reaches && $trial_arrival > $best_arrival)} {
+                set best $cell
+                set best_slack $trial
+                set best_arrival $trial_arrival
+                set best_reaches $reaches
+            }
+        } elseif {$best eq "" || $trial < $best_slack} {
+            set best $cell
+            set best_slack $trial
+            set best_arrival $trial_arrival
+        }
+    }
+    if {$best ne ""} {
+        insert_buffer -buffer_cell $best -load_pins [get_pins $clock_pin] -buffer_name $name \
+            -net_name ${name}_net -location $location
+        incr trims
+    }
+    puts [format "eco: %-48s clock %.3f ns, read slack %.3f ns%s" [plain_name [$inst getName]] $arrival $slack \
+              [expr {$best eq "" ? "" : [format ", %.3f ns and %.3f ns behind %s" $best_arrival $best_slack $best]}]]
+}
+puts "eco: $trims macro clock pins trimmed"
 
 # ----------------------------------------------------------------------
 # Clock balance on extracted wires
@@ -149,23 +237,12 @@ puts "eco: [llength $captures] capture delay stages"
 # The skew target counts the macros' advance, which leaves the registers
 # little room, so the trees are balanced once more on extracted wires and
 # the new buffers are routed.
-global_route -start_incremental
-foreach trim $trims {
-    lassign $trim cell clock_pin name location
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] -buffer_name $name \
-        -net_name ${name}_net -location $location
-}
-foreach capture $captures {
-    lassign $capture cell capture_pins name location
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $capture_pins] -buffer_name $name \
-        -net_name ${name}_net -location $location
-}
 set balance [flow_balance_clocks $eco(balance_spread) $eco(balance_tolerance)]
 flow_clear_regions
 flow_keep_channel_drivers
 detailed_placement
 global_route -end_incremental
-if {[llength $balance] + [llength $trims] + [llength $captures] > 0} {
+if {[llength $balance] + $trims + $captures > 0} {
     detailed_route {*}$route_args
     flow_extract_corners $corners(rules)
 }
@@ -274,6 +351,29 @@ proc net_loads {net} {
     return $loads
 }
 
+# A clock buffer whose registers all moved up drives nothing: it goes,
+# with its net, and so does each balance cell above it that is then left
+# without a load. A leaf buffer left so had no parasitics on the routed
+# layout, which stopped the clock report (trial of run r15). Trunk and
+# tap cells, which are dont_touch, and clock gates stay.
+set idle_clock_cells_removed 0
+proc remove_idle_clock_cells {net} {
+    global cts eco idle_clock_cells_removed
+    while {$net ne "NULL" && $net ne "" && [net_loads $net] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq "" || [$driver isDoNotTouch]
+            || [[$driver getMaster] getName] ni [concat $cts(leaf_cells) $cts(delay_cells) $eco(launch_drivers)]} {
+            return
+        }
+        set input [[$driver findITerm A] getNet]
+        puts "eco: [$driver getName] drives nothing after the launch advance and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr idle_clock_cells_removed
+        set net $input
+    }
+}
+
 # The net above the one that a strong buffer drives: past the weak delay
 # cells of a balance chain, to the net of the next strong buffer up, or
 # "" where a clock gate, a trunk cell or the clock port comes first.
@@ -330,6 +430,23 @@ proc launch_clock_parent {inst} {
     return ""
 }
 
+# Moves a register's clock pin onto the net given, through a delay cell
+# beside the register where one is named.
+set launch_delay_index 0
+proc launch_move {inst parent delay_cell} {
+    global launch_delay_index
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    if {$delay_cell ne ""} {
+        lassign [pin_xy $clock_pin] x y
+        set name eco_launch_delay_$launch_delay_index
+        incr launch_delay_index
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[$inst getName]/CLK"] -buffer_name $name \
+            -net_name ${name}_net -location [list [to_um $x] [to_um $y]]
+    }
+}
+
 proc worst_path_slack {kind scene args} {
     set paths [find_timing_paths -path_delay $kind -scene $scene {*}$args]
     return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
@@ -371,12 +488,41 @@ for {set round 1} {$round <= $eco(launch_rounds)
         set outputs [get_pins -of_objects $cell -filter {direction == output}]
         set inputs [get_pins -of_objects $cell -filter {direction == input}]
         set launch [worst_path_slack max $first_scene -from $outputs]
+        set clock [flow_clock_source $inst]
+
+        # A move that would clock the register before the floor takes a
+        # delay cell beside it, the least that keeps it in the window.
         flow_trial_begin
-        set clock_pin [$inst findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $parent
+        launch_move $inst $parent ""
+        set plain_arrival [pin_arrival $name/CLK]
+        flow_trial_undo
+        set delay_cell ""
+        if {$plain_arrival < $floor($clock)} {
+            set delay_cell none
+            foreach candidate $eco(launch_delay_cells) {
+                flow_trial_begin
+                launch_move $inst $parent $candidate
+                set candidate_arrival [pin_arrival $name/CLK]
+                set candidate_latest [lindex [flow_arrival_range [flow_clock_pins_below $parent]] 1]
+                flow_trial_undo
+                if {$candidate_arrival >= $floor($clock) && $candidate_latest <= $latest($clock) + $eco(balance_tolerance)
+                    && ($delay_cell eq "none" || $candidate_arrival < $delay_arrival)} {
+                    set delay_cell $candidate
+                    set delay_arrival $candidate_arrival
+                }
+            }
+            if {$delay_cell eq "none"} {
+                puts [format "eco: launch advance of %s left: clock %.3f ns before the floor, no delay cell keeps it in the window" \
+                          $name $plain_arrival]
+                continue
+            }
+        }
+        flow_trial_begin
+        launch_move $inst $parent $delay_cell
         set trial_launch [worst_path_slack max $first_scene -from $outputs]
         set trial_input [worst_path_slack max $first_scene -to $inputs]
+        set trial_arrival [pin_arrival [get_full_name $cell]/CLK]
+        set trial_latest [lindex [flow_arrival_range [flow_clock_pins_below $parent]] 1]
         set trial_hold 1e9
         set hold_mended 1
         foreach scene $hold_scenes {
@@ -389,15 +535,18 @@ for {set round 1} {$round <= $eco(launch_rounds)
             }
         }
         flow_trial_undo
-        if {$trial_launch > $launch && $trial_input >= $eco(launch_input_room) && $hold_mended} {
-            lappend moves [list $name $parent]
+        set in_window [expr {$trial_arrival >= $floor($clock)
+                             && $trial_latest <= $latest($clock) + $eco(balance_tolerance)}]
+        if {$trial_launch > $launch && $trial_input >= $eco(launch_input_room) && $hold_mended && $in_window} {
+            lappend moves [list $name $parent $delay_cell]
             lappend advanced $name
             dict incr launch_moves_to [$parent getName]
-            puts [format "eco: launch advance of %s, its paths %.3f to %.3f ns, inputs %.3f ns, hold %.3f ns" \
-                      $name $launch $trial_launch $trial_input $trial_hold]
+            puts [format "eco: launch advance of %s%s, its paths %.3f to %.3f ns, inputs %.3f ns, hold %.3f ns, clock %.3f ns" \
+                      $name [expr {$delay_cell eq "" ? "" : " behind $delay_cell"}] $launch $trial_launch $trial_input \
+                      $trial_hold $trial_arrival]
         } else {
-            puts [format "eco: launch advance of %s left: its paths %.3f to %.3f ns, inputs %.3f ns, hold %.3f ns" \
-                      $name $launch $trial_launch $trial_input $trial_hold]
+            puts [format "eco: launch advance of %s left: its paths %.3f to %.3f ns, inputs %.3f ns, hold %.3f ns, clock %.3f ns, latest below %.3f ns" \
+                      $name $launch $trial_launch $trial_input $trial_hold $trial_arrival $trial_latest]
         }
     }
     set launch_moves_to {}
@@ -407,18 +556,22 @@ for {set round 1} {$round <= $eco(launch_rounds)
     incr launch_rounds_made
     if {[llength $moves] > 0} {
         global_route -start_incremental
+        set left_nets {}
         foreach move $moves {
-            lassign $move name parent
-            set clock_pin [[$block findInst $name] findITerm CLK]
-            $clock_pin disconnect
-            $clock_pin connect $parent
+            lassign $move name parent delay_cell
+            set inst [$block findInst $name]
+            lappend left_nets [[[$inst findITerm CLK] getNet] getName]
+            launch_move $inst $parent $delay_cell
+        }
+        foreach net_name [lsort -unique $left_nets] {
+            remove_idle_clock_cells [$block findNet $net_name]
         }
         global_route -end_incremental
         detailed_route {*}$route_args
     }
     flow_extract_corners $corners(rules)
 }
-puts "eco: [llength $advanced] launch advances in $launch_rounds_made rounds"
+puts "eco: [llength $advanced] launch advances in $launch_rounds_made rounds, $idle_clock_cells_removed clock cells left idle removed"
 
 # The setup rounds once more where the launch advance left a few paths
 # short (-0.011 ns on the scorer's bus ranges in a trial of run r15).

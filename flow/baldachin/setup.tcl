@@ -297,6 +297,15 @@ set eco(launch_drivers)          {sg13g2_buf_8 sg13g2_buf_16}
 set eco(launch_paths_per_end)    32
 # Levels that a pin may climb past full nets
 set eco(launch_levels)           3
+# Window below the latest register of a clock in which every clock pin
+# arrives: the skew limit of 0.6 ns less the 0.05 ns of room that the
+# specification's budget keeps (section 11.4)
+set eco(skew_window)             0.55
+# Delay cells that keep an advanced register inside that window, fastest
+# first; the scorer's channel selects gained 0.1 ns one stage up and
+# would have arrived 0.34 ns before the window two stages up (trial of
+# run r16)
+set eco(launch_delay_cells)      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 
 # ----------------------------------------------------------------------
 # Final database
