@@ -566,6 +566,11 @@ for {set round 1} {$round <= $eco(launch_rounds)
         foreach net_name [lsort -unique $left_nets] {
             remove_idle_clock_cells [$block findNet $net_name]
         }
+        # The delay cells are legalized before routing: unplaced, one had
+        # no pin access and stopped the router (trial of run r16).
+        flow_clear_regions
+        flow_keep_channel_drivers
+        detailed_placement
         global_route -end_incremental
         detailed_route {*}$route_args
     }
