@@ -16,13 +16,16 @@ the routed DEF of the ECO 2 layout of run r12 (release 1.3); no layout of
 release 2.0 has signed off yet.
 
 **Status: release 1.3 (commit 75e3577) is the signed-off release. Release
-2.0 is implemented and laid out at HEAD but not signed off:** its last
-release attempt (run r15, commit 09d641a) passed sign-off's slack check
-and missed the setup goal (+0.0335 ns against +0.037 ns), the hold goal
-(+0.048 ns against +0.050 ns) and the clock-tree fanout limit; the ECO
-stage at HEAD mends these in a trial, not yet from a clean checkout. Its
-clk_core skew over every sink is 0.80 ns against 0.6 ns. The pins sit
-where release 1.3's do. The open items stand in `signoff/pending`.
+2.0 is implemented and laid out at HEAD but not signed off.** Its last
+release attempts (run r15, commits ceafdd0 and 09d641a) missed sign-off's
+setup goal (+0.0335 ns against +0.037 ns), the hold goal (+0.048 ns
+against +0.050 ns) and the clock-tree fanout limit, and its clk_core skew
+over every sink was 0.80 ns against 0.6 ns. Run r16 bounds the ECO
+stage's clock changes by the skew limit; in its trials of the ECO stage
+the spread fell to 0.637 ns (commit 2bcb8a7) and the flow's setup reads
+-0.088 ns on the scorer's channel selects. No release run of HEAD with sign-off has been
+made. The pins sit where release 1.3's do. The open items stand in
+`signoff/pending`.
 
 Release 2.0 is a new implementation of the block, meant as a drop-in
 replacement for release 1.3 with the same outline, pins, macro placement
@@ -38,28 +41,29 @@ the clock gate cell and physical cells. At HEAD, `make` builds release
 
 ## Targets and results
 
-Release 2.0's figures are from run r14, a clean checkout of commit
-55800f4 with an empty build folder (`runs/r14-release-trials.rst`), and
-from run r13, the first gated layout (`runs/r13-first-gated-layout.rst`).
-Release 1.3's figures are from run r12.
+Release 2.0's figures are from run r15, two release attempts from clean
+checkouts with an empty build folder (`runs/r15-clock-stage-launch-advance.rst`),
+and from run r13, the first gated layout (`runs/r13-first-gated-layout.rst`).
+Release 1.3's figures are from run r12. Run r16's trials of the ECO stage
+(`runs/r16-skew-window.rst`) were not signed off.
 
-| Figure | Release 1.3 (r12) | Release 2.0 target | Release 2.0 now (run r14, commit 55800f4) |
+| Figure | Release 1.3 (r12) | Release 2.0 target | Release 2.0 now (run r15) |
 |---|---|---|---|
-| verdict, four modes | SIGNOFF PASS (ECO 2) | SIGNOFF PASS, kit's Liberty at slow, typical and fast | not signed off: sign-off's timing and electrical checks run on the layout, setup fails (full run not completed this session) |
-| power, workload, typical | 131.23 mW | at most 115.0 mW | 109.4 mW on the first gated layout (run r13); by group in `runs/r13-first-gated-layout.rst` |
-| setup, every mode | +0.045 ns | at least +0.037 ns | -0.119 ns (scorer to trellis) |
-| hold, fast, fresh and aged | +0.079 / +0.052 ns | at least +0.050 ns | +0.056 ns aged on the flow's timing; sign-off not read this session |
+| verdict, four modes | SIGNOFF PASS (ECO 2) | SIGNOFF PASS, kit's Liberty at slow, typical and fast | SIGNOFF FAIL: attempt 1 (ceafdd0) on slack, electrical and goals; attempt 2 (09d641a) on electrical (fanout 11) and goals |
+| power, workload, typical | 131.23 mW | at most 115.0 mW | 110.16 mW (attempt 1); by group on run r13 in `runs/r13-first-gated-layout.rst` |
+| setup, every mode | +0.045 ns | at least +0.037 ns | +0.0335 ns (attempt 2) |
+| hold, fast, fresh and aged | +0.079 / +0.052 ns | at least +0.050 ns | +0.048 ns (attempts 1 and 2, shift_aged, from `scan_in[12]`) |
 | cells outside the kit's allowed set | 56 sg13g2_sdfbbp_1 | none beyond the clock gate cell and physical cells | 100 sg13g2_slgcp_1 (the gates), physical cells; the flow bars the kit's exclusion lists |
-| instances, routed netlist | 114,898 | at most 112,000 | cell breakdown passes (run r14); 103,881 on run r13 |
-| cell area | 1,902,520 um2 | at most 1,880,000 um2 | cell breakdown passes (run r14); 1,825,952 um2 on run r13 |
-| insertion delay, slow | 2.057 / 1.393 ns | at most 3.0 / 2.7 ns | 2.250 / 1.684 ns (project clock report) |
-| skew, every sink | 0.522 / 0.217 ns | at most 0.6 ns | 0.762 / 0.302 ns (clk_core misses) |
-| trunks | every segment on Metal4 or Metal5 at double width | the same | trunk report passes |
-| LEF abstract against 1.3 | | same size, pins, layers and shapes | size and layers equal; 179 pin shapes moved (open) |
-| flow timer against sign-off | worst slacks within 0.0007 ns | 100 worst setup and hold endpoints within 0.010 ns | within 0.0070 ns (setup) and 0.0005 ns (hold) between registers, port paths 0.0122 ns with the cause named (run r13) |
-| hand-off read-back | no difference at 0.001 ns | within 0.010 ns | not built for 2.0 |
-| throughput, coverage, mutants | 1000; pass; pass | 1000; pass; pass | 1000; pass; pass (run r13 sign-off) |
-| IR drop, DRC, LVS, antennas | 0.147%; pass | within 3%; pass | pass on run r13 |
+| instances, routed netlist | 114,898 | at most 112,000 | 104,004 (attempt 1) |
+| cell area | 1,902,520 um2 | at most 1,880,000 um2 | 1,860,457 um2 (attempt 1) |
+| insertion delay, slow | 2.057 / 1.393 ns | at most 3.0 / 2.7 ns | 2.247 / 1.747 ns (attempt 1, project clock report) |
+| skew, every sink | 0.522 / 0.217 ns | at most 0.6 ns | 0.800 / 0.141 ns (attempt 1, clk_core misses); 0.637 ns in a trial of run r16 |
+| trunks | every segment on Metal4 or Metal5 at double width | the same | trunk report passes (attempt 1) |
+| LEF abstract against 1.3 | | same size, pins, layers and shapes | passes (attempt 1) |
+| flow timer against sign-off | worst slacks within 0.0007 ns | 100 worst setup and hold endpoints within 0.010 ns | within 0.0024 ns (setup) and 0.0011 ns (hold) between registers, port paths 0.0136 ns with the cause named (attempt 1) |
+| hand-off read-back | no difference at 0.001 ns | within 0.010 ns | views built on attempt 1; the read-back of a signed-off layout not made |
+| throughput, coverage, mutants | 1000; pass; pass | 1000; pass; pass | 1000; pass; pass (attempt 1 sign-off) |
+| IR drop, DRC, LVS, antennas | 0.147%; pass | within 3%; pass | pass (attempt 1) |
 
 ## Releases
 
