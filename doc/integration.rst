@@ -261,7 +261,7 @@ least trunk spacing to another net                        0.446 um            0.
 ========================================================  ==================  =========
 
 The clock report times with the kit's standard-cell Liberty, and the
-trees are those of release 1.1 in every later release. On the ECO 2 layout
+trees are those of release 1.1 in releases 1.2 and 1.3. On the ECO 2 layout
 of runs r11 and r12 it gives the same figures but the ``clk_core`` skew
 over every sink, 0.522 ns.
 
@@ -442,8 +442,9 @@ Its write side could restart on the acknowledgement from before the
 reset, and the core then read stale entries (design review, row P20).
 
 ``test_mode`` is static, 0 in operation and 1 for scan. It makes every
-reset synchronizer pass its port straight through and forces the clock
-gates on, so the tester must hold both resets released while the chains
+reset synchronizer pass its port straight through and forces the
+per-channel clock gates on (the other gates follow ``scan_en``, interface
+specification, section 6.5), so the tester must hold both resets released while the chains
 shift. ``scan_en`` high shifts the 16 chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 3 hold the ``clk_fe`` registers and chains 4
 to 15 the ``clk_core`` registers, so no chain mixes domains and none needs

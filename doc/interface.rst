@@ -42,8 +42,8 @@ Port               Dir  Width  Clock       Edge   Function
 ``st_overflow``    out  1      clk_core    south  at least one record was dropped
 ``st_drops``       out  8      clk_core    south  records dropped since a reset of either domain, saturating at 255
 ``st_flush``       out  1      clk_core    south  a marker flush is running (section 5.2)
-``st_early``       out  1      clk_core    south  one cycle for each early decision
-``st_unresolved``  out  1      clk_core    south  one cycle after each unresolved point is transferred
+``st_early``       out  1      clk_core    south  high for one cycle for each early decision; its point is written into the output FIFO at the fourth rising edge after ``st_early`` rises
+``st_unresolved``  out  1      clk_core    south  high for the one cycle that follows each rising edge at which an unresolved point is transferred
 =================  ===  =====  ==========  =====  ==============================================
 
 The front-end port has no back-pressure. A record is written into the
@@ -145,8 +145,10 @@ at least 1000.
 
 The block absorbs records at the full ``clk_fe`` rate without a drop as
 long as ``pt_ready`` stays high and scan-line markers are at least 3,500
-records apart. With bins spread evenly over the four bin banks, 1,000
-records are enough. The derivation is in section 5.3 of the block
+records apart, counted from one marker to the next (3,499 records between
+them). With bins spread evenly over the four bin banks, markers 1,000
+records apart, counted in the same way (999 records between them), are
+enough. The derivation is in section 5.3 of the block
 specification.
 
 5.1 Drops
@@ -239,7 +241,11 @@ it. Records offered while it is asserted are ignored, not counted as drops.
 The core finishes the records that it has already taken, and takes its last
 record at or before the third rising edge of ``clk_core`` after the
 assertion. It then holds, clearing its read side and forcing ``st_drops``
-and ``st_overflow`` to 0, and ``st_ready`` falls. Of the
+and ``st_overflow`` to 0, and ``st_ready`` falls. From the third rising
+edge of ``clk_core`` after the assertion ``st_ready`` is low and
+``st_drops`` reads 0, and from the fourth ``st_overflow`` is low. At the
+first two edges ``st_drops`` can still take drops counted before the
+assertion. Of the
 records in the crossing FIFO at the assertion, those taken before the hold
 are processed and the rest are lost, without a point and without being
 counted as drops. Which of the last records are taken depends on the
@@ -302,6 +308,11 @@ section 6.2. When ``clk_fe`` runs again, the first record written is the
 one offered at the 12th or 13th rising edge of ``clk_fe`` from the first
 one, as after a release in section 6.1.
 
+When the two resets overlap, or one is asserted before the write side runs
+again after the other, the ``clk_fe`` edge of the first written record is
+not specified. That record carries a gap, and ``st_ready`` rises as
+sections 6.1 and 6.2 state.
+
 6.4 A record in the first cycle after a release
 -----------------------------------------------
 
@@ -325,7 +336,8 @@ each entry still loads only when it is written, and records and points
 leave the FIFOs intact and in order. Registers without a reset hold unknown values
 until they are loaded, and in test mode the per-channel state takes them
 in every cycle, so a test-mode run starts from a scan load or from
-traffic in function mode.
+traffic in function mode. In test mode the ``clk_fe`` edge of the first
+record written after a release is not specified.
 ``test_mode`` is therefore for scan only, and ``scan_en`` high shifts the
 chains. An echo of a channel with no emission, whose zones are all invalid,
 still gives an unresolved point in test mode, which the testbench uses to

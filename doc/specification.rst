@@ -270,9 +270,10 @@ full front-end rate M records take 1.3 M core cycles, so the scrub ends
 within the line when M is at least 3,414. The flush itself takes at most 64
 decisions plus the pipeline, about 72 cycles, in which 55 records arrive,
 within the 64 of the crossing FIFO (section 6.1 gives the measured 77
-cycles and 59 records). The guaranteed spacing is therefore
-3,500 records between markers. With echoes spread evenly over the banks the
-scrub takes 1,024 + M/4 cycles and 1,000 records are enough. Markers closer
+cycles and 59 records). The guaranteed spacing is therefore 3,500 records
+from one marker to the next. With echoes spread evenly over the banks the
+scrub takes 1,024 + M/4 cycles and 1,000 records from one marker to the
+next are enough. Markers closer
 than this can drop records, which are counted.
 
 6 Pipeline
@@ -321,8 +322,8 @@ cycle, each only when the output FIFO has room. The flush is complete when
 the last flush write reaches the line store at OUT4 and the scrubber has
 finished the write slot. The line number is then incremented, and the first
 record behind the marker pops in the same cycle. With 64 echoes pending
-and ``pt_ready`` high, IN0 is held for 77 cycles, in which about 59 records
-arrive at the full front-end rate. That leaves 5 entries of the crossing
+and ``pt_ready`` high, ``st_flush`` is high for 77 cycles, in which about 59
+records arrive at the full front-end rate. That leaves 5 entries of the crossing
 FIFO in hand, so the flush length is checked by the testbench, which prints
 the longest flush of every run. ``st_flush`` is high from the marker's pop
 until the line advances.
