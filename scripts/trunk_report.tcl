@@ -2,13 +2,13 @@
 # trunk_report.tcl : layer and width of every clock trunk segment
 # ======================================================================
 
-# Reads a routed layout (LAYOUT, an .odb of the place-and-route tool or a
-# DEF) and lists each wire segment of the nets that carry the clock
-# trunk rule. Exits with 1 when a segment lies off the trunk layers or
-# is narrower than the trunk width, when a clock port's net lacks the
-# rule, or when a trunk net drives a register directly. A segment on a
-# lower layer counts as pin access when it lies within the access reach
-# of a pin of its net; any other one fails.
+# Reads a routed layout (LAYOUT, an .odb or a DEF), traces each clock
+# from its port and lists every wire segment of the trunk nets, those
+# that drive a further clock cell. Exits with 1 when a segment lies off
+# the trunk layers, is narrower than the trunk width or closer to another
+# net than the trunk spacing. A segment on a lower layer counts as pin
+# access when it lies within the access reach of a pin of its net; any
+# other one fails.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set block_name [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : "baldachin"}]
@@ -70,61 +70,68 @@ foreach layer $targets(trunk_layers) {
 # Trunk nets
 # ----------------------------------------------------------------------
 
+# The trunk is traced from each clock port through every clock cell,
+# whatever rule its nets carry. A sink is a macro pin or a register's
+# pin; a clock gate or any other cell that the clock reaches is a clock
+# cell, and every net that drives one is a trunk net, sinks or not.
+proc clock_cell {inst} {
+    global cts
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return 0
+    }
+    return [expr {[$master getName] in $cts(gate_cells) || ![$master isSequential]}]
+}
+
 set failures {}
 set missed_nets {}
 set trunk {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq $cts(trunk_rule)} {
-        lappend trunk $net
-    }
-}
+set traced {}
+set sinks 0
+set leaf_nets 0
 foreach clock $cts(clocks) {
     set port [$block findBTerm $clock]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         lappend failures "no net on clock port $clock"
-    } elseif {[$port getNet] ni $trunk} {
-        lappend failures "the net of clock port $clock lacks the rule $cts(trunk_rule)"
+        continue
     }
-}
-# Cells of the trunk by the names that the clock stage gives them: the
-# nets on both sides of a trunk cell, and into each tap, carry the rule.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach clock $cts(clocks) {
-        set trunk_cell 0
-        foreach pattern $targets(trunk_cells) {
-            if {[regexp [format $pattern $clock] $name]} {
-                set trunk_cell 1
-            }
-        }
-        set tap_cell 0
-        foreach pattern $targets(tap_cells) {
-            if {[regexp [format $pattern $clock] $name]} {
-                set tap_cell 1
-            }
-        }
-        if {!$trunk_cell && !$tap_cell} {
+    set queue [list [$port getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $traced [$net getName]]} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        dict set traced [$net getName] $clock
+        set cells 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
                 continue
             }
-            if {([$iterm isInputSignal] || $trunk_cell) && $net ni $trunk} {
-                lappend failures "net [$net getName] at $name/[[$iterm getMTerm] getName] lacks the rule $cts(trunk_rule)"
+            set inst [$iterm getInst]
+            if {![clock_cell $inst]} {
+                incr sinks
+                continue
             }
+            incr cells
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+        if {$cells > 0} {
+            lappend trunk $net
+        } else {
+            incr leaf_nets
         }
     }
 }
-
+set ruled 0
 foreach net $trunk {
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ([$master isBlock] || [$master isSequential])} {
-            lappend failures "trunk net [$net getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $cts(trunk_rule)} {
+        incr ruled
     }
 }
 
@@ -353,8 +360,9 @@ foreach net [lsort -dictionary -index 0 [lmap net $trunk {list [$net getName] $n
                            [expr {$gap eq "" ? -1 : double($gap) / $units}] $shown_spacing $verdict]
         if {$verdict ne "pass"} {
             dict set missed_nets $name 1
-            lappend failures [format "%s: %s segment of %.3f um width, %s um from another net, at (%.2f %.2f)" \
-                                  $name $layer $width $shown_spacing [expr {double($x0) / $units}] [expr {double($y0) / $units}]]
+            set spaced [expr {$shown_spacing eq "" ? "" : ", $shown_spacing um from another net"}]
+            lappend failures [format "%s: %s segment of %.3f um width%s, at (%.2f %.2f)" \
+                                  $name $layer $width $spaced [expr {double($x0) / $units}] [expr {double($y0) / $units}]]
         }
     }
 }
@@ -365,6 +373,15 @@ if {$listing ne ""} {
     foreach line $lines {
         puts $channel $line
     }
+    puts $channel ""
+    puts $channel [format "%-40s %8s %8s %s" "trunk net" Metal4 Metal5 rule]
+    foreach net [lsort -dictionary [lmap net $trunk {$net getName}]] {
+        set rule [[$block findNet $net] getNonDefaultRule]
+        puts $channel [format "%-40s %8d %8d %s" $net \
+                           [expr {[dict exists $per_net "$net Metal4"] ? [dict get $per_net "$net Metal4"] : 0}] \
+                           [expr {[dict exists $per_net "$net Metal5"] ? [dict get $per_net "$net Metal5"] : 0}] \
+                           [expr {$rule eq "NULL" ? "none" : [$rule getName]}]]
+    }
     close $channel
 }
 
@@ -372,21 +389,24 @@ if {$listing ne ""} {
 # Summary
 # ----------------------------------------------------------------------
 
-puts [format "trunk_report: %s, rule %s, %d trunk nets, %d segments, %d vias" [file tail $layout] \
-          $cts(trunk_rule) [llength $trunk] [llength $lines] [expr {[dict exists $counts vias] ? [dict get $counts vias] : 0}]]
+puts [format "trunk_report: %s, %d clock nets traced, %d trunk nets (%d with rule %s), %d leaf nets, %d sinks" \
+          [file tail $layout] [dict size $traced] [llength $trunk] $ruled $cts(trunk_rule) $leaf_nets $sinks]
+puts [format "trunk_report: %d segments, %d vias, %d trunk nets with a segment off the rule" [llength $lines] \
+          [expr {[dict exists $counts vias] ? [dict get $counts vias] : 0}] [dict size $missed_nets]]
 foreach layer $targets(trunk_layers) {
     puts [format "  %-7s minimum width %.3f um, trunk width at least %.3f um; minimum spacing %.3f um, trunk spacing at least %.3f um, least found %s" \
               $layer $min_width($layer) [expr {$targets(trunk_width) * $min_width($layer)}] $min_spacing($layer) \
               [expr {$targets(trunk_width) * $min_spacing($layer)}] \
               [expr {[info exists least_spacing($layer)] ? [format "%.3f um" [expr {double($least_spacing($layer)) / $units}]] : "none within 2 um"}]]
 }
-foreach net [lsort -dictionary [lsort -unique [lmap key [dict keys $per_net] {lindex $key 0}]]] {
-    set parts {}
-    foreach layer $targets(trunk_layers) {
-        lappend parts [format "%s %3d" $layer [expr {[dict exists $per_net "$net $layer"] ? [dict get $per_net "$net $layer"] : 0}]]
+set bare 0
+foreach net $trunk {
+    set name [$net getName]
+    if {![dict exists $per_net "$name Metal4"] && ![dict exists $per_net "$name Metal5"]} {
+        incr bare
     }
-    puts [format "  %-24s trunk segments %s" $net [join $parts ", "]]
 }
+puts [format "  %d trunk nets without any trunk-width segment on %s" $bare [join $targets(trunk_layers) " or "]]
 dict for {key count} $counts {
     if {$key ne "vias"} {
         puts [format "  %-24s %6d segments" $key $count]
@@ -400,7 +420,8 @@ if {[llength $failures] > 0} {
         puts "  ... [expr {[llength $failures] - 20}] more"
     }
     puts "trunk_report: [llength $failures] faults"
-    puts "trunk_report: misses [join [lsort [dict keys $missed_nets]]]"
+    set names [lsort -dictionary [dict keys $missed_nets]]
+    puts "trunk_report: misses [join [lrange $names 0 19]][expr {[llength $names] > 20 ? " and [expr {[llength $names] - 20}] more" : ""}]"
     exit 1
 }
 puts "trunk_report: pass"

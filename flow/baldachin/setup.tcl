@@ -337,11 +337,6 @@ set targets(skew)                0.6
 set targets(trunk_layers)        {Metal4 Metal5}
 set targets(trunk_width)         2.0
 set targets(pin_access)          1.0
-# Names of the trunk's cells as the clock stage gives them, as regular
-# expressions of the whole name; the balance buffers behind a tap, whose
-# names begin with the tap's, are leaf cells.
-set targets(trunk_cells)         {{^%s_root$} {^%s_trunk_\d+$}}
-set targets(tap_cells)           {{^%s_tap_\d+$} {^%s_gate_tap_\d+$}}
 
 # ----------------------------------------------------------------------
 # Timing report
