@@ -831,3 +831,9 @@ foreach clock $cts(clocks) {
         flow_net_layers [$net getName] $cts(trunk_layers)
     }
 }
+
+# Below the taps the trunk goes on through the stages that the tree
+# builder, the gate drivers and the delay stages added, down to the
+# leaf buffers.
+set ruled [flow_rule_clock_trunk $cts(trunk_layers)]
+puts "clock: [llength [flow_trunk_nets]] trunk nets, $ruled of them below the taps"

@@ -241,6 +241,10 @@ set balance [flow_balance_clocks $eco(balance_spread) $eco(balance_tolerance)]
 flow_clear_regions
 flow_keep_channel_drivers
 detailed_placement
+
+# A net that now drives a capture, trim or balance cell is a trunk net,
+# routed with the rule.
+puts "eco: [flow_rule_clock_trunk $route(trunk_layers)] clock nets given the trunk rule"
 global_route -end_incremental
 if {[llength $balance] + $trims + $captures > 0} {
     detailed_route {*}$route_args
@@ -571,6 +575,7 @@ for {set round 1} {$round <= $eco(launch_rounds)
         flow_clear_regions
         flow_keep_channel_drivers
         detailed_placement
+        puts "eco: [flow_rule_clock_trunk $route(trunk_layers)] clock nets given the trunk rule"
         global_route -end_incremental
         detailed_route {*}$route_args
     }

@@ -273,6 +273,64 @@ proc flow_trunk_nets {} {
     return $nets
 }
 
+# Clock nets that drive a further clock cell, traced from each clock
+# port. They are the trunk, from the root down to the leaf buffers, and
+# a net that also drives sinks is one of them.
+proc flow_clock_trunk_trace {} {
+    global cts
+    set block [ord::get_db_block]
+    set trunk {}
+    set seen {}
+    foreach clock $cts(clocks) {
+        set queue [list [[$block findBTerm $clock] getNet]]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            set drives_cell 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || ([$master isSequential] && [$master getName] ni $cts(gate_cells))} {
+                    continue
+                }
+                set drives_cell 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+            if {$drives_cell} {
+                lappend trunk $net
+            }
+        }
+    }
+    return $trunk
+}
+
+# The trunk rule and layers on every traced trunk net. Returns the
+# number of nets that had no rule before.
+proc flow_rule_clock_trunk {layers} {
+    global cts
+    set added 0
+    foreach net [flow_clock_trunk_trace] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $cts(trunk_rule)} {
+            assign_ndr -ndr $cts(trunk_rule) -net [$net getName]
+            incr added
+        }
+        flow_net_layers [$net getName] $layers
+    }
+    return $added
+}
+
 # ----------------------------------------------------------------------
 # Pin channels
 # ----------------------------------------------------------------------

@@ -38,6 +38,7 @@ flow_balance_clocks $route(balance_spread) $route(balance_tolerance)
 flow_clear_regions
 flow_keep_channel_drivers
 detailed_placement
+puts "global_route: [flow_rule_clock_trunk $route(trunk_layers)] clock nets given the trunk rule"
 global_route -end_incremental
 flow_estimate global_routing
 
