@@ -420,8 +420,7 @@ if {[llength $failures] > 0} {
         puts "  ... [expr {[llength $failures] - 20}] more"
     }
     puts "trunk_report: [llength $failures] faults"
-    set names [lsort -dictionary [dict keys $missed_nets]]
-    puts "trunk_report: misses [join [lrange $names 0 19]][expr {[llength $names] > 20 ? " and [expr {[llength $names] - 20}] more" : ""}]"
+    puts "trunk_report: misses [join [lsort -dictionary [dict keys $missed_nets]]]"
     exit 1
 }
 puts "trunk_report: pass"
