@@ -24,7 +24,7 @@ STYLE = [
     ("die",    0x000000, 0xc0c0c0, 0,      1),
     ("cells",  0x7c7c7c, 0x7c7c7c, 0,      1),
     ("macros", 0x2f5f7f, 0x6fa8d0, 0,      1),
-    ("tap",    0xffc020, 0xffc020, 0,      1),
+    ("below",  0xffc020, 0xffc020, 0,      1),
     ("trunk",  0xff3030, 0xff3030, 0,      2),
 ]
 
@@ -42,12 +42,13 @@ def read_settings(block):
     setup = os.path.join(ROOT, "flow", block, "setup.tcl")
     query = ("source {%s}\n"
              "puts [concat $flow(tech_lef) $flow(cell_lef) $flow(macro_lefs)]\n"
-             "puts $pins(clocks)\n") % setup
+             "puts $pins(clocks)\n"
+             "puts $cts(trunk_rule)\n") % setup
     result = subprocess.run(["tclsh"], input=query, capture_output=True, text=True)
     if result.returncode:
         fail("cannot read %s: %s" % (setup, result.stderr.strip()))
     lines = result.stdout.splitlines()
-    return lines[0].split(), lines[1].split()
+    return lines[0].split(), lines[1].split(), lines[2].strip()
 
 
 def read_lef(paths):
@@ -74,7 +75,7 @@ if not os.path.exists(layout_path):
 if not picture_path.endswith(".png"):
     fail("set PICTURE to the .png to write")
 
-lef_paths, clocks = read_settings(block)
+lef_paths, clocks, trunk_rule = read_settings(block)
 classes, routing_layers = read_lef(lef_paths)
 
 # ----------------------------------------------------------------------
@@ -121,14 +122,22 @@ for cell in layout.each_cell():
         cell.move(outline, layers["macros"])
         macro_count += len(list(cell.each_parent_inst()))
 
-# Clock trunk and tap nets. Delay cells between a tap buffer and its net
-# are drawn with the tap.
+# Clock trunk from the root to the taps in red, and the trunk nets below
+# the taps (those that carry the trunk rule in the DEF) in amber.
 names = "|".join(re.escape(clock) for clock in clocks)
 trunk_net = re.compile(r"(%s)(_root_net|_trunk_\d+_net)?$" % names)
-tap_net = re.compile(r"(%s)_(gate_)?tap_\d+_(net|delay_\d+_net\d+)$" % names)
+ruled = set()
+with open(layout_path) as channel:
+    net = None
+    for line in channel:
+        found = re.match(r"\s*-\s+(\S+)", line)
+        if found:
+            net = found.group(1).replace("\\", "")
+        if net and re.search(r"\+\s*NONDEFAULTRULE\s+%s\b" % re.escape(trunk_rule), line):
+            ruled.add(net)
 
 target_of = {}
-found = {"trunk": set(), "tap": set()}
+found = {"trunk": set(), "below": set()}
 for name in routing_layers:
     if name not in layers:
         continue
@@ -136,7 +145,7 @@ for name in routing_layers:
         key = shape.prop_id
         if key not in target_of:
             net = dict(layout.properties(key)).get("NET", "") if key else ""
-            group = "trunk" if trunk_net.match(net) else "tap" if tap_net.match(net) else None
+            group = "trunk" if trunk_net.match(net) else "below" if net in ruled else None
             target_of[key] = group
             if group:
                 found[group].add(net)
@@ -144,8 +153,8 @@ for name in routing_layers:
         if group:
             top.shapes(layers[group]).insert(shape)
 
-print("layout_picture: %d macros, %d trunk nets, %d tap nets"
-      % (macro_count, len(found["trunk"]), len(found["tap"])))
+print("layout_picture: %d macros, %d trunk nets to the taps, %d trunk nets below them"
+      % (macro_count, len(found["trunk"]), len(found["below"])))
 if not found["trunk"]:
     fail("no clock trunk net of %s in %s" % (" ".join(clocks), layout_path))
 
