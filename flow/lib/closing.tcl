@@ -331,6 +331,72 @@ proc flow_rule_clock_trunk {layers} {
     return $added
 }
 
+# Keep-outs on the trunk layers around the pads of the supply via stacks
+# from the rails to TopMetal1, grown by the given margin. A trunk wire
+# that passes a stack jogs the wrong way on Metal5 at the default width,
+# and widened to the rule it came within 0.12 um of the pad (trial of
+# the rule on every trunk net). Stripe vias, with pads of 2 um and more
+# on both sides, get none. Returns the keep-out boxes as layer and box.
+proc flow_stack_keepout_boxes {layers margin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set grow [expr {round($margin * $units)}]
+    set boxes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                foreach shape [$box getViaBoxes] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL" || [$layer getName] ni $layers} {
+                        continue
+                    }
+                    set short [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+                    if {$short >= $units} {
+                        continue
+                    }
+                    lappend boxes [list $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                                       [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $boxes]
+}
+
+proc flow_add_stack_keepouts {layers margin} {
+    set block [ord::get_db_block]
+    set boxes [flow_stack_keepout_boxes $layers $margin]
+    foreach box $boxes {
+        odb::dbObstruction_create $block {*}$box
+    }
+    return [llength $boxes]
+}
+
+# The keep-outs leave before the layout is written out.
+proc flow_remove_stack_keepouts {layers margin} {
+    set block [ord::get_db_block]
+    set wanted {}
+    foreach box [flow_stack_keepout_boxes $layers $margin] {
+        dict set wanted $box 1
+    }
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set shape [$obstruction getBBox]
+        set key [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[dict exists $wanted $key]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    return $removed
+}
+
 # ----------------------------------------------------------------------
 # Pin channels
 # ----------------------------------------------------------------------
