@@ -242,9 +242,6 @@ set repair(scan_hold_cells)      {sg13g2_dlygate4sd2_1 0.14 0.34
 # routing against one flat share when Metal2 is the crowded layer.
 set route(adjustments)           {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route(trunk_layers)          Metal4-Metal5
-# Trunk spacing over the minimum, plus half the width that a widened
-# wrong-way jog gains
-set route(stack_keepout)         0.31
 set route(setup_margin)          0.0
 # At 0.05 ns the global route's hold repair filled the two-port pin
 # channels with delay cells, which legalization scattered up to 500 um

@@ -16,5 +16,4 @@ file delete $report
 
 source $flow(root)/flow/$flow(top)/eco.tcl
 
-puts "eco: [flow_remove_stack_keepouts [split $route(trunk_layers) -] $route(stack_keepout)] keep-outs at supply via stacks removed"
 flow_save 11_eco

@@ -22,7 +22,6 @@ foreach {layer share} $route(adjustments) {
 foreach net [flow_trunk_nets] {
     flow_net_layers [$net getName] $route(trunk_layers)
 }
-puts "global_route: [flow_add_stack_keepouts [split $route(trunk_layers) -] $route(stack_keepout)] keep-outs at supply via stacks"
 
 # ----------------------------------------------------------------------
 # Routes and repair on them
