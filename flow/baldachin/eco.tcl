@@ -598,6 +598,52 @@ foreach {scene mode role kit_corner} $corners(scenes) {
 set_scene [lindex $corners(scenes) 0]
 
 # ----------------------------------------------------------------------
+# Trunk width
+# ----------------------------------------------------------------------
+
+# The router tapers a trunk wire where it jogs the wrong way or nears a
+# pin. Each round widens the tapered pieces to the rule and lets the
+# router mend the spacing where a widened piece came too near a supply
+# via stack. Trunk nets with a piece still off the rule are then routed
+# anew, first and giving way last, and widened again: on the first layout
+# with the rule on every trunk net, 20 nets kept such pieces, pin-access
+# jogs on Metal3 just beyond reach of the pin and tapered jogs beside
+# supply via stacks. The trunks are finished ahead of the hold ends,
+# which then see their final wires, and checked once more after them.
+proc trunk_width {label} {
+    global eco route flow targets route_args
+    for {set round 1} {$round <= $eco(trunk_rounds)} {incr round} {
+        set widened [flow_untaper_trunks [split $route(trunk_layers) -]]
+        set violations [flow_route_check $flow(results)/reports/11_drc.rpt]
+        puts "eco: $label trunk round $round, $widened tapered pieces widened to the rule, $violations router violations"
+        if {$violations == 0} {
+            break
+        }
+        detailed_route {*}$route_args {*}[flow_route_options $eco(time_limit) [lmap net [flow_trunk_nets] {$net getName}]]
+    }
+    for {set round 1} {$round <= $eco(trunk_reroutes)} {incr round} {
+        set misses [flow_trunk_misses [split $route(trunk_layers) -] $targets(pin_access)]
+        puts "eco: $label trunk reroute $round, [llength $misses] trunk nets with a piece off the rule"
+        if {![llength $misses]} {
+            break
+        }
+        foreach net $misses {
+            odb::dbWire_destroy [$net getWire]
+        }
+        detailed_route {*}$route_args {*}[flow_route_options $eco(time_limit) [lmap net $misses {$net getName}]]
+        set widened [flow_untaper_trunks [split $route(trunk_layers) -]]
+        set violations [flow_route_check $flow(results)/reports/11_drc.rpt]
+        puts "eco: $label trunk reroute $round, $widened tapered pieces widened to the rule, $violations router violations"
+        if {$violations > 0} {
+            detailed_route {*}$route_args
+        }
+    }
+}
+
+trunk_width before
+flow_extract_corners $corners(rules)
+
+# ----------------------------------------------------------------------
 # Hold ends left over
 # ----------------------------------------------------------------------
 
@@ -656,22 +702,7 @@ for {set hold_round 1} {$hold_round <= $eco(hold_rounds)} {incr hold_round} {
     }
 }
 
-# ----------------------------------------------------------------------
-# Trunk width
-# ----------------------------------------------------------------------
-
-# A widened piece can come too near a supply via stack, where the router
-# had tapered it. The router then mends the spacing, by moving the piece
-# or tapering it again, and the pieces are widened once more.
-for {set round 1} {$round <= $eco(trunk_rounds)} {incr round} {
-    set widened [flow_untaper_trunks [split $route(trunk_layers) -]]
-    set violations [flow_route_check $flow(results)/reports/11_drc.rpt]
-    puts "eco: trunk round $round, $widened tapered pieces widened to the rule, $violations router violations"
-    if {$violations == 0} {
-        break
-    }
-    detailed_route {*}$route_args {*}[flow_route_options $eco(time_limit) [lmap net [flow_trunk_nets] {$net getName}]]
-}
+trunk_width after
 
 check_antennas -report_file $flow(results)/reports/11_antennas.rpt
 flow_report_scenes $report "Slack after the changes"

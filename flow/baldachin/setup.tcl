@@ -282,6 +282,7 @@ set eco(balance_spread)          0.20
 set eco(balance_tolerance)       0.03
 set eco(time_limit)              3600
 set eco(trunk_rounds)            3
+set eco(trunk_reroutes)          3
 set eco(advance_margin)          0.06
 set eco(capture_clock)           clk_core
 # Setup aim of the rounds on the corners' capacitance, the release margin

@@ -331,6 +331,79 @@ proc flow_rule_clock_trunk {layers} {
     return $added
 }
 
+# Trunk nets with a wire piece off the rule: below the rule's width or
+# off the given layers, unless the piece lies mostly on a piece of full
+# width (a patch) or within reach of a pin of its net (pin access).
+proc flow_trunk_misses {layers reach} {
+    set block [ord::get_db_block]
+    set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set misses {}
+    foreach net [flow_trunk_nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            lappend misses $net
+            continue
+        }
+        set rule [$net getNonDefaultRule]
+        set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getBBox]
+        }
+        set shapes [flow_wire_shapes]
+        set shape [odb::dbShape]
+        set pieces {}
+        set wide {}
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set box [$shape getBox]
+            set layer [$shape getTechLayer]
+            set piece [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            lappend pieces $piece
+            set width [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+            if {[$layer getName] in $layers && $width >= [[$rule getLayerRule $layer] getWidth]} {
+                dict lappend wide [$layer getName] $piece
+            }
+        }
+        foreach piece $pieces {
+            lassign $piece layer x0 y0 x1 y1
+            if {[dict exists $wide $layer] && $piece in [dict get $wide $layer]} {
+                continue
+            }
+            set covered 0.0
+            if {[dict exists $wide $layer]} {
+                foreach other [dict get $wide $layer] {
+                    lassign $other - ox0 oy0 ox1 oy1
+                    set dx [expr {min($x1, $ox1) - max($x0, $ox0)}]
+                    set dy [expr {min($y1, $oy1) - max($y0, $oy0)}]
+                    if {$dx > 0 && $dy > 0} {
+                        set covered [expr {$covered + double($dx) * $dy}]
+                    }
+                }
+            }
+            if {$covered >= 0.5 * double($x1 - $x0) * ($y1 - $y0)} {
+                continue
+            }
+            set near 0
+            foreach pin $pins {
+                set dx [expr {max(0, max([$pin xMin] - $x1, $x0 - [$pin xMax]))}]
+                set dy [expr {max(0, max([$pin yMin] - $y1, $y0 - [$pin yMax]))}]
+                if {max($dx, $dy) <= $reach} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                lappend misses $net
+                break
+            }
+        }
+    }
+    return $misses
+}
+
 # ----------------------------------------------------------------------
 # Pin channels
 # ----------------------------------------------------------------------
