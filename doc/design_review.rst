@@ -213,11 +213,11 @@ G5   major     release 1.3 closes 56 capture registers with  2.0 does not use th
                sg13g2_sdfbbp_1, which the kit declares       kit's exclusion lists); release 1.3's limit   routed 2.0 netlist; sign-
                obsolete and its flow lists exclude; its      and row P27 state the kit's statement         off setup on the read paths
                documents said the kit gave no reason
-V1   major     read as registers for leaves, the trunk rule  not changed: the trunk ends at the taps and   trunk report on the routed
-               would also cover the gate tap's net and the   gate taps, and the leaf trees, gated ones     layout
-               gate's net to its leaf buffers, which 11.4    too, begin behind them (specification 11.1
-               routes without the rule                       and 11.4 say so); the trunk report traces
-                                                             from the root to every tap
+V1   major     read as registers for leaves, the trunk rule  changed: every clock net that drives a        trunk report on the routed
+               would also cover the gate tap's net and the   further clock cell is a trunk net and takes   layout, which traces each
+               gate's net to its leaf buffers, which 11.4    the rule and Metal4 and Metal5, the tree      clock through every clock
+               routes without the rule                       builder's stages, gates and drivers           cell from its port
+                                                             included (specification 11.1 and 11.4)
 V2   major     section 12 demanded that every change after   section 12 names a new release as built       make signoff from a clean
                a release be an ECO on the released           through the whole flow; 10.1 states that 2.0  checkout; floorplan check
                database, and section 10.1 sized the core     keeps the outline at a lower utilization

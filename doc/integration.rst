@@ -260,6 +260,11 @@ trunk segments on Metal4 and Metal5 at double width       176 of 176          al
 least trunk spacing to another net                        0.446 um            0.42 um
 ========================================================  ==================  =========
 
+The trunk figures of run r09 cover the nets from the root to the taps,
+which alone carried the trunk rule in releases 1.1 to 1.3. The buffer
+stages below the taps were routed without it, so those releases do not
+meet the trunk requirement below the taps.
+
 The clock report times with the kit's standard-cell Liberty, and the
 trees are those of release 1.1 in releases 1.2 and 1.3. On the ECO 2 layout
 of runs r11 and r12 it gives the same figures but the ``clk_core`` skew

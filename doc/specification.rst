@@ -589,6 +589,17 @@ which the grade's script reads from the technology LEF (0.40 um width and
 0.42 um spacing). ``clk_fe`` gets a tree of the same kind over the write
 side of the crossing FIFO.
 
+The trunk is every clock net that drives a further clock cell, traced from
+the clock port through each buffer, delay cell and clock gate: the H-tree
+down to the taps and gate taps, the buffer stages that the leaf trees add
+below them, and the nets of the gates and their drivers, down to the nets
+into the leaf buffers. A net that drives a clock cell and sinks as well is
+a trunk net. A net that drives sinks alone is a leaf net and takes the
+default rule. The trunk report traces each clock in the same way on the
+routed database and lists every segment of every trunk net by layer, width
+and spacing. A lower-layer piece within 1 um of a pin of its net counts as
+pin access.
+
 The 18 macro clock pins are clocked ahead of the DOUT registers by the
 least advance that closes the SRAM read path. Placement showed the read
 paths short by up to 0.225 ns with ideal clocks (run r03). The clock stage
@@ -699,9 +710,10 @@ The gate is placed at the centroid of its registers and is driven from a
 gate tap beside the taps of ungated registers, at most 8 gates to a gate
 tap, so that the gate, its driver and its leaf stage take the place of
 the buffer stages of a tap's leaf tree. The trunk
-and its rule end at the taps and gate taps as before (section 11.1): the
-leaf trees, gated ones included, begin behind them. No gate tap drives
-more than 8 gates.
+goes on through the gate taps, the gates and their drivers down to the
+leaf buffers (section 11.1), so only the nets from the leaf buffers to
+their registers take the default rule. No gate tap drives more than 8
+gates.
 
 The clock limits hold at every sink, behind the gates and at the 18 macro
 clock pins too: insertion delay at most 3.0 ns on ``clk_core`` and 2.7 ns
