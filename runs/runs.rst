@@ -44,4 +44,5 @@ r13   841c638  sign-off      -0.119    -12.316    +0.004    0         0      1.8
 r14   55800f4  sign-off      -0.119    n/a        n/a       0         0      n/a          release trials of 2.0, open items
 r15   09d641a  sign-off      +0.034    0          +0.048    0         0      1.860        pins from 1.3, clock stage, launch advance
 r16   2bcb8a7  ECO trial     -0.088    -3.306     +0.060    0         n/a    n/a          skew window in the ECO stage
+r17   a5efe67  sign-off      -0.007    -0.043     +0.048    0         0      1.866        trunk rule down to the leaf buffers
 ====  =======  ============  ========  =========  ========  ========  =====  ===========  ==================================

@@ -9,23 +9,22 @@ previous echo, runs a per-channel Viterbi search over zones, and sends one
 64-bit point per echo. It is one flat level, `baldachin`, on IHP SG13G2 at
 130 MHz on a long-life grade, with 15 SRAM macros.
 
-![Routed baldachin without fill, run r12 (release 1.3): SRAM macros in blue, standard cells in grey, clock trunks in red and tap nets in amber; the power grid is not drawn](doc/images/baldachin_layout.png)
+![Routed baldachin without fill, run r17 (release 2.0 at commit a5efe67): SRAM macros in blue, standard cells in grey, the clock trunk from the root to the taps in red and the trunk nets below the taps in amber; the power grid is not drawn](doc/images/baldachin_layout.png)
 
 The picture is made by `make picture` (`scripts/layout_picture.py`) from
-the routed DEF of the ECO 2 layout of run r12 (release 1.3); no layout of
-release 2.0 has signed off yet.
+the routed DEF of run r17's release run of 2.0 (commit a5efe67), which did
+not sign off. The dense amber field at the lower left is the crossing
+FIFO, whose 64 entry gates each drive leaf buffers across the whole FIFO.
 
 **Status: release 1.3 (commit 75e3577) is the signed-off release. Release
-2.0 is implemented and laid out at HEAD but not signed off.** Its last
-release attempts (run r15, commits ceafdd0 and 09d641a) missed sign-off's
-setup goal (+0.0335 ns against +0.037 ns), the hold goal (+0.048 ns
-against +0.050 ns) and the clock-tree fanout limit, and its clk_core skew
-over every sink was 0.80 ns against 0.6 ns. Run r16 bounds the ECO
-stage's clock changes by the skew limit; in its trials of the ECO stage
-the spread fell to 0.637 ns (commit 2bcb8a7) and the flow's setup reads
--0.088 ns on the scorer's channel selects. No release run of HEAD with sign-off has been
-made. The pins sit where release 1.3's do. The open items stand in
-`signoff/pending`.
+2.0 is implemented and laid out at HEAD but not signed off.** Its release
+run of run r17 (commit a5efe67, clean checkout) puts the clock trunk rule
+on every clock net that drives a further clock cell, down to the leaf
+buffers, and meets the clock limits on every sink. It misses sign-off's
+setup on the scorer's channel selects into the trellis and the setup and
+hold goals, and 9 of its 765 trunk nets keep 20 segments off the trunk
+rule. The open items stand in `signoff/pending` with their figures. The
+pins sit where release 1.3's do.
 
 Release 2.0 is a new implementation of the block, meant as a drop-in
 replacement for release 1.3 with the same outline, pins, macro placement
@@ -41,29 +40,36 @@ the clock gate cell and physical cells. At HEAD, `make` builds release
 
 ## Targets and results
 
-Release 2.0's figures are from run r15, two release attempts from clean
-checkouts with an empty build folder (`runs/r15-clock-stage-launch-advance.rst`),
-and from run r13, the first gated layout (`runs/r13-first-gated-layout.rst`).
-Release 1.3's figures are from run r12. Run r16's trials of the ECO stage
-(`runs/r16-skew-window.rst`) were not signed off.
+Release 2.0's figures are from run r17's release run, a clean checkout of
+commit a5efe67 with an empty build folder
+(`runs/r17-trunk-to-leaf-buffers.rst`); the power by group is from run
+r13, the first gated layout (`runs/r13-first-gated-layout.rst`). Release
+1.3's figures are from run r12.
 
-| Figure | Release 1.3 (r12) | Release 2.0 target | Release 2.0 now (run r15) |
+| Figure | Release 1.3 (r12) | Release 2.0 target | Release 2.0 now (run r17, a5efe67) |
 |---|---|---|---|
-| verdict, four modes | SIGNOFF PASS (ECO 2) | SIGNOFF PASS, kit's Liberty at slow, typical and fast | SIGNOFF FAIL: attempt 1 (ceafdd0) on slack, electrical and goals; attempt 2 (09d641a) on electrical (fanout 11) and goals |
-| power, workload, typical | 131.23 mW | at most 115.0 mW | 110.16 mW (attempt 1); by group on run r13 in `runs/r13-first-gated-layout.rst` |
-| setup, every mode | +0.045 ns | at least +0.037 ns | +0.0335 ns (attempt 2) |
-| hold, fast, fresh and aged | +0.079 / +0.052 ns | at least +0.050 ns | +0.048 ns (attempts 1 and 2, shift_aged, from `scan_in[12]`) |
+| verdict, four modes | SIGNOFF PASS (ECO 2) | SIGNOFF PASS, kit's Liberty at slow, typical and fast | SIGNOFF FAIL on slack and goals; 27 checks pass, electrical, DRC, LVS, IR, power, mutants, coverage and gate simulation among them |
+| power, workload, typical | 131.23 mW | at most 115.0 mW | 110.28 mW; by group on run r13 in `runs/r13-first-gated-layout.rst` |
+| setup, every mode | +0.045 ns | at least +0.037 ns | -0.0074 ns (func, slow, the scorer's channel selects into the trellis) |
+| hold, fast, fresh and aged | +0.079 / +0.052 ns | at least +0.050 ns | +0.0482 ns (shift_aged, fast) |
 | cells outside the kit's allowed set | 56 sg13g2_sdfbbp_1 | none beyond the clock gate cell and physical cells | 100 sg13g2_slgcp_1 (the gates), physical cells; the flow bars the kit's exclusion lists |
-| instances, routed netlist | 114,898 | at most 112,000 | 104,004 (attempt 1) |
-| cell area | 1,902,520 um2 | at most 1,880,000 um2 | 1,860,457 um2 (attempt 1) |
-| insertion delay, slow | 2.057 / 1.393 ns | at most 3.0 / 2.7 ns | 2.247 / 1.747 ns (attempt 1, project clock report) |
-| skew, every sink | 0.522 / 0.217 ns | at most 0.6 ns | 0.800 / 0.141 ns (attempt 1, clk_core misses); 0.637 ns in a trial of run r16 |
-| trunks | every segment on Metal4 or Metal5 at double width | the same | trunk report passes (attempt 1) |
-| LEF abstract against 1.3 | | same size, pins, layers and shapes | passes (attempt 1) |
-| flow timer against sign-off | worst slacks within 0.0007 ns | 100 worst setup and hold endpoints within 0.010 ns | within 0.0024 ns (setup) and 0.0011 ns (hold) between registers, port paths 0.0136 ns with the cause named (attempt 1) |
-| hand-off read-back | no difference at 0.001 ns | within 0.010 ns | views built on attempt 1; the read-back of a signed-off layout not made |
-| throughput, coverage, mutants | 1000; pass; pass | 1000; pass; pass | 1000; pass; pass (attempt 1 sign-off) |
-| IR drop, DRC, LVS, antennas | 0.147%; pass | within 3%; pass | pass (attempt 1) |
+| instances, routed netlist | 114,898 | at most 112,000 | 104,468 |
+| cell area | 1,902,520 um2 | at most 1,880,000 um2 | 1,865,804 um2 |
+| insertion delay, slow | 2.057 / 1.393 ns | at most 3.0 / 2.7 ns | 2.280 / 1.759 ns (project clock report) |
+| skew, every sink | 0.522 / 0.217 ns | at most 0.6 ns | 0.579 / 0.189 ns (registers alone 0.545 / 0.189 ns) |
+| trunks | every segment on Metal4 or Metal5 at double width, as the report then covered it: the nets from the root to the taps alone | every segment of every clock net that drives a further clock cell | 756 of 765 trunk nets pass; 9 nets keep 20 segments off the rule (pin-access jogs on Metal3 1.04 to 4.8 um from the pin, tapered wrong-way jogs on Metal5 beside supply via stacks, corner spacing 0.416 to 0.418 um); least trunk spacing elsewhere 0.420 um |
+| LEF abstract against 1.3 | | same size, pins, layers and shapes | not built for this run; passed on run r15's attempt 1 |
+| flow timer against sign-off | worst slacks within 0.0007 ns | 100 worst setup and hold endpoints within 0.010 ns | not run for this run; within 0.0024 ns (setup) and 0.0011 ns (hold) between registers on run r15's attempt 1 |
+| hand-off read-back | no difference at 0.001 ns | within 0.010 ns | not made: no layout of 2.0 has signed off |
+| throughput, coverage, mutants | 1000; pass; pass | 1000; pass; pass | 1000; pass; pass |
+| IR drop, DRC, LVS, antennas | 0.147%; pass | within 3%; pass | pass |
+
+Release 1.3's trunk report took as the trunk the nets that carried the
+trunk rule, which its clock stage gave to the nets from the root to the
+taps; the buffer stages below the taps were routed without the rule, and
+that report did not examine them. The present report traces the trunk
+from each clock port through every clock cell (specification, section
+11.1). No ECO script or metal change became unused with the new trees.
 
 ## Releases
 
@@ -129,6 +135,13 @@ These stand beside the sign-off result:
   timing checks only, not in its clock-to-output arcs; chip timing applies
   the grade's scripts as the integration notes state (section 3.3).
 - The kit's extra DRC rules are not run (a design over 10,000 cells).
+- Nine trunk nets of release 2.0 keep 20 segments off the trunk rule
+  (run r17): the router's pin-access jogs that end beyond the report's
+  1.0 um pin reach, and its wrong-way jogs on Metal5, drawn at the default
+  width beside the supply via stacks under the TopMetal1 stripes. Seven
+  of the nine are in the crossing and output FIFOs' gate trees and two
+  are gate-tap nets. Sign-off
+  holds nets with a non-default rule to the LEF's spacing only.
 
 ## Use
 
@@ -142,7 +155,7 @@ Verilator and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make ci` | the landing checks: lock, design, bench, coverage and mutants; the flow at full size to GDS; equivalence of the routed netlist; scan shift; four-state reset of the RTL and of the routed netlist (control outputs and every clock gate's output); the test-mode FIFO case on the RTL and the routed netlist; early sign-off; floorplan check; slack and route gate; clock and trunk reports; cell breakdown against the release targets; the hand-off LEF against release 1.3's pins |
 | `make synth place cts route final gds` | synthesis, floorplan, scan, grid, placement, clock trees, repair, routing, ECO stage, fill and GDS into `build/baldachin/` |
 | `make final_timing`, `make correlation` | the final database timed on the hand-off parasitics (the 1000 worst setup and hold endpoints, the clock gate enables), and its comparison with sign-off's 100 worst setup and hold endpoints |
-| `make clock_report`, `make trunk_report` | insertion and skew at every sink, gated ones and macro clock pins included; every trunk segment's layer and width |
+| `make clock_report`, `make trunk_report` | insertion and skew at every sink, gated ones and macro clock pins included; the trunk traced from each clock port through every clock cell, and every segment of each trunk net by layer, width and spacing |
 | `make breakdown` | instances and cell area of the routed layout by class and by the stage that added them |
 | `make enable_rates` | each clock gate's enable rate and the load rate of the ungated register groups on the testbench's workload |
 | `make handoff`, `make lef_check` | the hand-off views of release 2.0 into `build/baldachin/handoff/` (GDS with filler cells, LEF abstract, logical and physical netlists, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode at each corner) with `readback.rpt`, which compares the views' timing with sign-off's and fails past 0.010 ns; the LEF against release 1.3's pin table |
