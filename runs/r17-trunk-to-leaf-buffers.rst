@@ -148,6 +148,8 @@ The trunk report's faults on this database:
 After three attempts the 9 nets above stay off the rule; they are rows
 of ``signoff/pending`` with their figures, and the trunk report fails on
 them. Sign-off's setup and hold goals stay open as in run r15, on the
-scorer's channel selects and on one shift path. The hand-off views, the
-LEF comparison and the path-by-path correlation were not run on this
-layout. The layout picture of the README is made from this run's DEF.
+scorer's channel selects and on one shift path. The hand-off views,
+their read-back and the path-by-path correlation were not run on this
+layout. The landing checks (``.ci/run``) on a clean checkout of commit
+5931ebf passed 15 of 15 in 39 minutes; their flow gave the same trunk
+misses, and their LEF comparison against release 1.3's pins passed. The layout picture of the README is made from this run's DEF.

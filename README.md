@@ -58,7 +58,7 @@ r13, the first gated layout (`runs/r13-first-gated-layout.rst`). Release
 | insertion delay, slow | 2.057 / 1.393 ns | at most 3.0 / 2.7 ns | 2.280 / 1.759 ns (project clock report) |
 | skew, every sink | 0.522 / 0.217 ns | at most 0.6 ns | 0.579 / 0.189 ns (registers alone 0.545 / 0.189 ns) |
 | trunks | every segment on Metal4 or Metal5 at double width, as the report then covered it: the nets from the root to the taps alone | every segment of every clock net that drives a further clock cell | 756 of 765 trunk nets pass; 9 nets keep 20 segments off the rule (pin-access jogs on Metal3 1.04 to 4.8 um from the pin, tapered wrong-way jogs on Metal5 beside supply via stacks, corner spacing 0.416 to 0.418 um); least trunk spacing elsewhere 0.420 um |
-| LEF abstract against 1.3 | | same size, pins, layers and shapes | not built for this run; passed on run r15's attempt 1 |
+| LEF abstract against 1.3 | | same size, pins, layers and shapes | passes (the landing checks on a clean checkout of 5931ebf, whose flow repeats this layout) |
 | flow timer against sign-off | worst slacks within 0.0007 ns | 100 worst setup and hold endpoints within 0.010 ns | not run for this run; within 0.0024 ns (setup) and 0.0011 ns (hold) between registers on run r15's attempt 1 |
 | hand-off read-back | no difference at 0.001 ns | within 0.010 ns | not made: no layout of 2.0 has signed off |
 | throughput, coverage, mutants | 1000; pass; pass | 1000; pass; pass | 1000; pass; pass |
